@@ -4,10 +4,14 @@ include = "signoff/lulo_sce.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/asap7/lulo_sce/base"
+stage_odb = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/lulo_sce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lulo_sce/base/6_final.odb"
-gds = "build/flow/results/asap7/lulo_sce/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$stage_odb.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 
@@ -45,3 +49,42 @@ reason = "scan flip-flops are swapped in and stitched by the flow after synthesi
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and pclk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.start_request", "apb_regs.weight_request", "config_sync.core_busy", "config_sync.core_in_reset", "config_sync.start_ack", "config_sync.weight_ack", "config_sync.luma_error_level", "config_sync.tile_error_level"]
+reason = "4-phase request and acknowledge pairs and the core's status levels, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_sync.done_toggle"]
+stages = 3
+reason = "done toggle, one stage longer than the core-in-reset level so that the level masks a toggle change caused by a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.columns", "apb_regs.rows", "apb_regs.threshold", "apb_regs.shift", "apb_regs.bias_word[*].value", "apb_regs.scale_word[*].value"]
+to = ["config_sync.cfg_*"]
+reason = "configuration held by the register file while the START request is up, copied on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.weight_word[*].value", "apb_regs.staged_weight_addr"]
+to = ["config_sync.weight_data", "config_sync.weight_addr"]
+reason = "weight word and address held while the weight request is up, taken on the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["core_reset_sync.first_stage"]
+reason = "core reset pin, synchronized for assertion and release"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["apb_reset_sync.first_stage"]
+reason = "APB reset pin, synchronized for assertion and release"
