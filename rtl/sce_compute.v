@@ -17,7 +17,11 @@ module sce_compute #(
     output wire          res_tlast,
     output wire [12:0]   res_tuser,
 
+    // The engine takes no action at frame_start, because its ping-pong
+    // pointers are back in step whenever a frame has retired all its tiles.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          frame_start,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [6:0]    cfg_columns,
     input  wire [6:0]    cfg_rows,
     input  wire [17:0]   cfg_shift,
@@ -82,7 +86,6 @@ module sce_compute #(
     sce_tile_buffers buffers (
         .clk(clk),
         .rst_n(rst_n),
-        .frame_start(frame_start),
         .tile_issue(tile_issue),
         .tile_tvalid(tile_tvalid),
         .tile_tready(tile_tready),
@@ -114,7 +117,6 @@ module sce_compute #(
         .clk(clk),
         .rst_n(rst_n),
         .scan_en(scan_en),
-        .frame_start(frame_start),
         .cfg_columns(cfg_columns),
         .cfg_rows(cfg_rows),
         .tile_issue(tile_issue),

@@ -70,7 +70,8 @@ module sce_result_port (
 
     // Output register slice
     reg out_valid;
-    reg [ENTRY_BITS-1:0] out_entry;
+    reg out_last;
+    reg [ENTRY_BITS-2:0] out_entry;
 
     assign res_tvalid = out_valid && rst_n;
 
@@ -83,6 +84,7 @@ module sce_result_port (
             read_slot <= 2'd0;
             count <= 3'd0;
             out_valid <= 1'b0;
+            out_last <= 1'b0;
             tile_retired <= 1'b0;
         end else begin
             if (push) begin
@@ -94,6 +96,7 @@ module sce_result_port (
             count <= count + {2'd0, push} - {2'd0, pop};
             if (pop) begin
                 out_valid <= 1'b1;
+                out_last <= storage[ENTRY_BITS*read_slot + ENTRY_BITS - 1];
             end else if (transfer) begin
                 out_valid <= 1'b0;
             end
@@ -103,7 +106,7 @@ module sce_result_port (
 
     always @(posedge clk) begin
         if (pop) begin
-            out_entry <= storage[ENTRY_BITS*read_slot +: ENTRY_BITS];
+            out_entry <= storage[ENTRY_BITS*read_slot +: ENTRY_BITS-1];
         end
     end
 
@@ -116,6 +119,6 @@ module sce_result_port (
     endgenerate
 
     assign res_tuser = out_entry[68:56];
-    assign res_tlast = out_entry[69];
+    assign res_tlast = out_last;
 
 endmodule

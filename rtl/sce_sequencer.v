@@ -10,7 +10,6 @@ module sce_sequencer #(
     input  wire                  clk,
     input  wire                  rst_n,
     input  wire                  scan_en,
-    input  wire                  frame_start,
     input  wire [6:0]            cfg_columns,
     input  wire [6:0]            cfg_rows,
     input  wire                  tile_issue,
@@ -74,7 +73,7 @@ module sce_sequencer #(
     reg [6:0] queue1_col;
 
     always @(posedge clk) begin
-        if (!rst_n || frame_start) begin
+        if (!rst_n) begin
             issue_pointer <= 1'b0;
         end else if (tile_issue) begin
             issue_pointer <= !issue_pointer;
@@ -143,7 +142,7 @@ module sce_sequencer #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n || frame_start) begin
+        if (!rst_n) begin
             next_buffer <= 1'b0;
         end else if (tile_start) begin
             next_buffer <= !next_buffer;

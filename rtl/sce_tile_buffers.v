@@ -6,7 +6,6 @@
 module sce_tile_buffers (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          frame_start,
     input  wire          tile_issue,
 
     input  wire          tile_tvalid,
@@ -103,7 +102,7 @@ module sce_tile_buffers (
     wire write_final = write_valid && (write_address == 9'd483);
 
     always @(posedge clk) begin
-        if (!rst_n || frame_start) begin
+        if (!rst_n) begin
             write_pointer <= 1'b0;
         end else if (write_final) begin
             write_pointer <= !write_pointer;
