@@ -47,10 +47,11 @@ For example, on a 4 x 3 tile frame where only tile 5 (row 1, column 1)
 changed, nine tiles are in the dilated mask: tiles 0 to 2, 4 to 6 and 8 to 10
 are issued, in that order, and tiles 3, 7 and 11 are not.
 
-Layer-1 and layer-2 pixels that fall outside the frame are written as zero.
-A tile therefore equals the frame-level result of three convolutions, each
-with zero padding at the frame edge. The input window already holds zeros
-outside the frame.
+Layer-1 and layer-2 pixels that fall outside the frame count as zero: the
+sequencer replaces them by zero as the next layer reads them. A tile therefore
+equals the frame-level result of three convolutions, each with zero padding at
+the frame edge. The input window already holds zeros outside the frame, and
+the same read-side zeroing applies to it.
 
 Compute order
 ~~~~~~~~~~~~~
@@ -145,7 +146,12 @@ layers 2 and 3 see non-negative inputs. The arithmetic never wraps:
 The product's magnitude stays below ``2^48``, so for every shift of 49 or more
 the rounded value is below ``2^shift`` and the result is 0, which the
 hardware gives directly. Every shift from 0 to 63 thus gives the mathematical
-result. As an example, with
+result.
+
+The hardware never forms the 50-bit rounded value. For a shift ``s`` of 1 or
+more it shifts the non-negative product right by ``s - 1``, adds one and
+halves, which equals ``(p + 2^(s-1)) >> s`` exactly. The 33 x 16-bit product
+is built from shifted partial products in two pipeline stages. As an example, with
 ``acc = 100,000``, bias ``0x7FFF0000``, scale 1 and shift 0 the sum is
 2,147,518,112, which a 32-bit sum would wrap to a negative value and ReLU would
 turn into 0. Here it saturates to 127, which is the correct result.
@@ -250,7 +256,7 @@ Configuration, from ``sce_config_sync``
    * - Signal
      - Meaning
    * - ``frame_start``
-     - One-cycle pulse that starts a frame. Every ``cfg_*`` value is valid in this cycle and stays constant until the next ``frame_start``
+     - One-cycle pulse that starts a frame. Every ``cfg_*`` value is valid in this cycle and stays constant until the next ``frame_start``. The compute engine needs no action at a frame start, because every frame retires all its tiles and a core reset clears it
    * - ``cfg_columns[6:0]``, ``cfg_rows[6:0]``
      - Frame size in tiles, 1 to 120 and 1 to 68
    * - ``cfg_threshold[15:0]``

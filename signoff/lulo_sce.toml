@@ -88,3 +88,10 @@ modes = ["func"]
 from = ["presetn"]
 to = ["apb_reset_sync.first_stage"]
 reason = "APB reset pin, synchronized for assertion and release"
+
+# Netlist structure
+
+[[allow]]
+what = "constant_output"
+names = ["res_tdata[7]", "res_tdata[15]", "res_tdata[23]", "res_tdata[31]", "res_tdata[39]", "res_tdata[47]", "res_tdata[55]", "res_tdata[63]"]
+reason = "each channel's sign bit: requantized outputs lie between 0 and 127, so bit 7 of every byte is always 0"
