@@ -51,12 +51,22 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=large_frame",
+      "+test=edges_stalls",
+      "+test=tlast",
+      "+test=requant",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=busy"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/sce_model.py",

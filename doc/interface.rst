@@ -254,7 +254,7 @@ Where requests meet
    * - ``START`` while ``STATUS.BUSY`` is 1
      - ``pslverr``, no request. The running frame is not disturbed
    * - ``START`` while the core is seen in reset
-     - ``pslverr``, no request
+     - ``pslverr``, no request. The register file decides at the setup phase of the access. If the core is first seen in reset during the access phase, the write completes without ``pslverr``, the request is withdrawn one ``pclk`` cycle later with ``ABORT`` set, and no frame starts
    * - ``START`` with ``FRAME_SIZE`` out of range
      - Cannot happen: a ``FRAME_SIZE`` write with a field out of range returns ``pslverr`` and leaves the register unchanged
    * - ``STATUS`` read in the access right after ``START``

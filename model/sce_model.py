@@ -9,16 +9,12 @@ import numpy as np
 
 TILE = 16
 WINDOW = 22
-LAYER1 = 20
-LAYER2 = 18
 CHANNELS = 8
 LAYERS = 3
 TAPS = 9
 LUMA_BEATS = 32
 WINDOW_BEATS = WINDOW * WINDOW
 WEIGHT_WORDS = 54
-MAX_COLUMNS = 120
-MAX_ROWS = 68
 
 LUMA_AMOUNT = 0
 LUMA_RANDOM = 1
@@ -211,7 +207,7 @@ def requantize_scalar(accumulator, bias, scale, shift):
 
 def convolve(source, layer_weights):
     """Valid 3x3 convolution: output (y, x) is centred on source (y + 1, x + 1).
-    layer_weights[t, out, in] with t = 3 * ky + kx."""
+    layer_weights[tap, output, input] with tap = 3 * ky + kx."""
     height, width = source.shape[0] - 2, source.shape[1] - 2
     accumulator = np.zeros((height, width, layer_weights.shape[1]), dtype=np.int64)
     for tap in range(TAPS):
@@ -279,7 +275,7 @@ def result_beats(tile):
 
 # Weight memory
 
-def weight_words(weights, lanes=32):
+def weight_words(weights):
     """Weight memory image. At 32 lanes word 18l + 9g + t holds output channels 4g..4g+3,
     byte 8o + i for input i and output 4g + o."""
     words = [0] * 64
@@ -287,16 +283,16 @@ def weight_words(weights, lanes=32):
         for group in range(2):
             for tap in range(TAPS):
                 word = 0
-                for out in range(4):
-                    for inp in range(CHANNELS):
-                        value = int(weights[layer, tap, 4 * group + out, inp]) & 0xFF
-                        word |= value << (64 * out + 8 * inp)
+                for output_channel in range(4):
+                    for input_channel in range(CHANNELS):
+                        value = int(weights[layer, tap, 4 * group + output_channel, input_channel]) & 0xFF
+                        word |= value << (64 * output_channel + 8 * input_channel)
                 words[18 * layer + 9 * group + tap] = word
     return words
 
 
 def weights_from_words(words, lanes=32):
-    """Rebuild weights[l, t, out, in] the way the MAC array addresses the memory."""
+    """Rebuild weights[layer, tap, output, input] the way the MAC array addresses the memory."""
     weights = np.zeros((LAYERS, TAPS, CHANNELS, CHANNELS), dtype=np.int64)
     outputs = lanes // CHANNELS
     for layer in range(LAYERS):
@@ -308,11 +304,11 @@ def weights_from_words(words, lanes=32):
                 else:
                     word = words[18 * layer + 9 * (group // 2) + tap]
                     half = group % 2
-                for out in range(outputs):
-                    for inp in range(CHANNELS):
-                        lane = 2 * half + out if lanes == 16 else out
-                        byte = (word >> (64 * lane + 8 * inp)) & 0xFF
-                        weights[layer, tap, outputs * group + out, inp] = byte - 256 if byte >= 128 else byte
+                for output_channel in range(outputs):
+                    for input_channel in range(CHANNELS):
+                        lane = 2 * half + output_channel if lanes == 16 else output_channel
+                        byte = (word >> (64 * lane + 8 * input_channel)) & 0xFF
+                        weights[layer, tap, outputs * group + output_channel, input_channel] = byte - 256 if byte >= 128 else byte
     return weights
 
 

@@ -28,8 +28,6 @@ module lulo_sce_tb;
     localparam logic [31:0] BUSY = 32'h01;
     localparam logic [31:0] DONE = 32'h02;
     localparam logic [31:0] ABORT = 32'h04;
-    localparam logic [31:0] LUMA_ERR = 32'h08;
-    localparam logic [31:0] TILE_ERR = 32'h10;
     localparam logic [31:0] FLAGS = 32'h1E;
     localparam logic [31:0] FRAME_SIZE_RESET = 32'h0044_0078;
 
@@ -327,6 +325,8 @@ module lulo_sce_tb;
     endfunction
 
     // Luma DMA
+    longint luma_error_cycle = 0;
+    longint window_error_cycle = 0;
     int luma_epoch = -1;
     int luma_tile = 0;
     int luma_beat = 0;
@@ -371,6 +371,7 @@ module lulo_sce_tb;
                 luma_valid_drive <= 1'b0;
                 luma_taken++;
                 luma_beat++;
+                if (luma_beat == luma_length() && luma_beat != LUMA_BEATS) luma_error_cycle = cycle;
                 if (luma_beat == luma_length()) begin
                     if (luma_entry_here()) luma_entry++;
                     luma_tile++;
@@ -461,6 +462,9 @@ module lulo_sce_tb;
                     luma_released = 1'b1;
                 end
                 window_beat++;
+                if (window_beat == window_length[windows_done % MAX_ORDINALS] && window_beat != WINDOW_BEATS) begin
+                    window_error_cycle = cycle;
+                end
                 if (window_beat == window_length[windows_done % MAX_ORDINALS]) begin
                     windows_done++;
                     window_beat = 0;
@@ -553,7 +557,9 @@ module lulo_sce_tb;
             reset_edges <= reset_edges + 1;
             res_waiting <= 1'b0;
             desc_waiting <= 1'b0;
-            if (reset_edges >= 3 && (luma_tready || tile_tready || res_tvalid || desc_valid)) begin
+            // The 2-flop synchronizer has asserted by the third edge, and every ready and valid
+            // is gated by its output.
+            if (reset_edges >= 2 && (luma_tready || tile_tready || res_tvalid || desc_valid)) begin
                 fail("a stream ready or valid is high while the core is in reset");
             end
         end else begin
@@ -590,10 +596,26 @@ module lulo_sce_tb;
     // APB requester
     int apb_waits = 0;
 
+    real last_pclk_rise = 0.0;
+
+    always @(posedge pclk) begin
+        last_pclk_rise = $realtime;
+    end
+
+    // A requester signal that changes on a pclk edge would be sampled on either side of it.
+    task automatic apb_slot();
+        real phase;
+        phase = $realtime - last_pclk_rise;
+        if (phase < 1.0 || phase > PCLK_PERIOD - 2.0) begin
+            @(posedge pclk);
+            #(APB_SKEW);
+        end
+    endtask
+
     task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error);
         int waits;
-        #(APB_SKEW);
+        apb_slot();
         psel = 1'b1;
         penable = 1'b0;
         pwrite = write;
@@ -745,7 +767,7 @@ module lulo_sce_tb;
         fail("START is still refused 60 pclk cycles after the core reset");
     endtask
 
-    function automatic longint frame_cycle_limit(input int frame);
+    function automatic longint frame_cycle_limit();
         return 30000 + longint'(desc_count) * 22000 + 40 * longint'(frame_columns * frame_rows);
     endfunction
 
@@ -762,11 +784,11 @@ module lulo_sce_tb;
     task automatic wait_frame_done(input int frame);
         longint limit;
         logic [31:0] status;
-        limit = cycle + frame_cycle_limit(frame);
+        limit = cycle + frame_cycle_limit();
         while (irq !== 1'b1 && cycle < limit) @(posedge pclk);
         if (irq !== 1'b1) begin
             fail($sformatf("frame %0d: no DONE after %0d cycles (luma tile %0d, descriptors %0d, windows %0d, results %0d)",
-                           frame, frame_cycle_limit(frame), luma_tile, desc_seen, windows_done, result_tile));
+                           frame, frame_cycle_limit(), luma_tile, desc_seen, windows_done, result_tile));
             return;
         end
         check_frame_complete(frame);
@@ -818,7 +840,7 @@ module lulo_sce_tb;
         longint interval;
         longint largest;
         longint latency;
-        longint bound;
+        int bound;
         run_frame(0);
         largest = 0;
         for (int k = 1; k < desc_count; k++) begin
@@ -830,9 +852,9 @@ module lulo_sce_tb;
 
         // First tile: luma up to bit columns + 1, its window, one tile of compute, and the START crossing
         latency = tile_done_cycle[0] - start_cycle;
-        bound = longint'(32 * (frame_columns + 2) + WINDOW_BEATS + TILE_BUDGET + 40);
+        bound = 32 * (frame_columns + 2) + WINDOW_BEATS + TILE_BUDGET + 40;
         $display("first tile latency %0d cycles, bound %0d", latency, bound);
-        if (latency > bound) fail("first tile latency above its bound");
+        if (latency > longint'(bound)) fail("first tile latency above its bound");
     endtask
 
     task automatic test_large_frame();
@@ -849,7 +871,11 @@ module lulo_sce_tb;
     endtask
 
     task automatic test_tlast();
-        for (int frame = 0; frame < 4; frame++) run_frame(frame);
+        for (int frame = 0; frame < 4; frame++) begin
+            run_frame(frame);
+            $display("last luma window error at cycle %0d, last tile window error at cycle %0d",
+                     luma_error_cycle, window_error_cycle);
+        end
     endtask
 
     task automatic test_requant();
@@ -894,7 +920,6 @@ module lulo_sce_tb;
     // APB reset mid-frame, then alone while idle, then the register fields
     task automatic test_apb_reset();
         logic [31:0] status;
-        logic [31:0] data;
         logic error;
         program_frame(0);
         start_frame(0);
@@ -919,7 +944,7 @@ module lulo_sce_tb;
             read_register(STATUS, status);
             if ((status & DONE) != 0) break;
             if (status !== BUSY) fail($sformatf("STATUS reads %02h while the frame runs", status));
-            if (cycle - start_cycle > frame_cycle_limit(0)) begin
+            if (cycle - start_cycle > frame_cycle_limit()) begin
                 fail("no DONE after the APB reset");
                 break;
             end
@@ -979,6 +1004,9 @@ module lulo_sce_tb;
     endtask
 
     // Minimum-length resets swept over the START handshake
+    int sweep_refused = 0;
+    int sweep_ran = 0;
+
     task automatic sweep_point(input int kind, input real offset);
         logic [31:0] status;
         logic [31:0] unused;
@@ -989,16 +1017,21 @@ module lulo_sce_tb;
         core = (kind != 1);
         apb = (kind != 0);
 
-        if (apb) write_register(FRAME_SIZE, frame_words[1]);
+        write_register(FRAME_SIZE, frame_words[1]);
         clear_status();
         write_register(IRQ_ENABLE, DONE);
         luma_pause = 1'b1;
         arm_frame(0);
+        // START completes 8 pclk edges after this one, so the reset can also fall before it.
         @(posedge pclk);
         fork
-            write_start(start_error);
             begin
-                #(2.0 * PCLK_PERIOD + offset);
+                wait_pclk(6);
+                #(APB_SKEW);
+                write_start(start_error);
+            end
+            begin
+                #(8.0 * PCLK_PERIOD + offset);
                 if (core) begin
                     rst_n = 1'b0;
                     disarm_streams();
@@ -1016,7 +1049,8 @@ module lulo_sce_tb;
         // First access after the reset
         read_register(STATUS, status);
         if (kind == 0) begin
-            if (start_error === 1'b0 && status !== ABORT) begin
+            // A read that starts as the abort lands can still show BUSY. ABORT is required below.
+            if (start_error === 1'b0 && status !== ABORT && status !== BUSY) begin
                 fail($sformatf("core reset %0.2f ns after START: STATUS %02h, expected ABORT", offset, status));
             end
             if (start_error !== 1'b0 && status !== 32'h0) begin
@@ -1045,6 +1079,8 @@ module lulo_sce_tb;
                 start_accepted = 1'b0;
             end
         end
+        if (start_error !== 1'b0) sweep_refused++;
+        if (started) sweep_ran++;
         wait_pclk(4);
         expect_register(STATUS, (kind == 1 && started) ? DONE : (kind == 0 && start_error === 1'b0) ? ABORT : 32'h0);
 
@@ -1062,12 +1098,15 @@ module lulo_sce_tb;
         int first;
         int step;
         for (int kind = 0; kind < 3; kind++) begin
-            first = (kind == 0) ? -20 : 0;
+            first = (kind == 0) ? -50 : -10;
             step = (kind == 0) ? 1 : 2;
-            $display("sweeping a %s reset over the START handshake", kind_name[kind]);
+            sweep_refused = 0;
+            sweep_ran = 0;
             for (int offset = first; offset <= 90; offset += step) begin
                 sweep_point(kind, (real'(offset) + random_fraction()) * clk_period);
             end
+            $display("%s reset swept from %0d to 90 cycles after START: %0d points, START refused %0d, frame ran %0d",
+                     kind_name[kind], first, (90 - first) / step + 1, sweep_refused, sweep_ran);
             run_frame(1);
         end
     endtask
@@ -1130,6 +1169,7 @@ module lulo_sce_tb;
             fork
                 begin
                     @(posedge pclk);
+                    #(APB_SKEW);
                     apb_access(1'b1, WEIGHT_WRITE, 32'h4, unused, error);
                 end
                 begin
@@ -1193,8 +1233,8 @@ module lulo_sce_tb;
     initial begin
         real limit;
         #1;
-        limit = 1.2e6;
-        if (test_name == "large_frame") limit = 2.0e6;
+        limit = 0.6e6;
+        if (test_name == "large_frame") limit = 1.0e6;
         #(limit);
         fail($sformatf("watchdog expired after %0.0f ns", limit));
         finish_run();
