@@ -183,19 +183,20 @@ def workload():
 
 def large_frame():
     # Tiles 120 and 123 share mask word 3, tile 0 lies one row above tile 120, and tile 2 is
-    # issued only because of tile 123, which is bit 2 + columns + 1. Tiles 4000 and 8157 sit
-    # exactly at the threshold, and tile 8159 needs the frame's last bit.
+    # issued only because of tile 123, which is bit 2 + columns + 1. Tile 8159 needs the
+    # frame's last bit. Six tiles sit exactly at the threshold of 4,080 (255 on each of 16
+    # pixels), so that every detector lane sees some differences of either sign there.
     case = Case("large_frame")
     generator = np.random.default_rng(202)
     luma = {
         0: LumaEntry(mode=LUMA_RANDOM),
         120: LumaEntry(amount=5000),
-        123: LumaEntry(amount=301),
-        4000: LumaEntry(amount=300),
-        8157: LumaEntry(amount=300),
+        123: LumaEntry(amount=4081),
         8159: LumaEntry(mode=LUMA_RANDOM),
     }
-    case.add(frame(2002, 120, 68, 300, normal_config(generator), weight_set=1, luma=luma))
+    for tile in (2500, 4000, 5000, 6000, 7000, 8157):
+        luma[tile] = LumaEntry(amount=4080)
+    case.add(frame(2002, 120, 68, 4080, normal_config(generator), weight_set=1, luma=luma))
     return case
 
 

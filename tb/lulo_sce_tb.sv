@@ -920,6 +920,7 @@ module lulo_sce_tb;
     // APB reset mid-frame, then alone while idle, then the register fields
     task automatic test_apb_reset();
         logic [31:0] status;
+        logic [31:0] unused;
         logic error;
         program_frame(0);
         start_frame(0);
@@ -937,6 +938,11 @@ module lulo_sce_tb;
         expect_register(SCALE + 12'h2C, 32'h0);
         expect_register(WEIGHT_DATA + 12'h1C, 32'h0);
         expect_register(STATUS, BUSY);
+
+        // BUSY outlives the APB reset, so a weight write is still refused
+        stage_weight({8{32'hDEAD_BEEF}});
+        apb_access(1'b1, WEIGHT_WRITE, 32'h4, unused, error);
+        if (error !== 1'b1) fail("WEIGHT_WRITE during the frame after an APB reset got no pslverr");
         write_register(IRQ_ENABLE, DONE);
 
         // DONE only once the last result beat has left
