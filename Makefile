@@ -1,0 +1,128 @@
+# Lulo-SCE implementation
+
+NUM_CORES ?= 8
+FLOW_WORK ?= $(CURDIR)/build/flow
+STAMPS := $(FLOW_WORK)/stamps
+RESULTS := $(FLOW_WORK)/results/asap7/lulo_sce/base
+REPORTS := $(FLOW_WORK)/reports/asap7/lulo_sce/base
+LOGS := $(FLOW_WORK)/logs/asap7/lulo_sce/base
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# DFFHQx4. Without it every flop maps to DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	'DONT_USE_CELLS=$(DONT_USE)' \
+	$(FLOW_OVERRIDES)
+
+# Inputs by stage
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/lulo_sce_flow.sdc
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS =
+FINAL_INPUTS = flow/final_pre.tcl
+
+# A stage reruns when the hash of its inputs, its section of flow/config.mk or
+# the stage before it changes, or when its result is gone. File dates are not
+# used, because the checkout is laid anew each time while build/ is kept. The
+# settings above the first stage heading count as part of synthesis.
+COMMA := ,
+SECTIONS := Synthesis|Floorplan|Placement|Clock tree|Routing|Final report
+config_section = awk -v want=',$(1),' '/^\# ($(SECTIONS))$$/ { section = substr($$0, 3) } index(want, "," section ",")' flow/config.mk
+
+define stage_hash
+	@mkdir -p $(STAMPS)
+	@{ echo '$(DONT_USE) $(FLOW_OVERRIDES)'; $(call config_section,$(4)); cat $(1) $(2) /dev/null; } | sha256sum > $@.new
+	@if [ ! -f $(3) ] || ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stage_hash,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb,$(COMMA)Synthesis)
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash FORCE
+	$(call stage_hash,$<,$(FLOORPLAN_INPUTS),$(RESULTS)/2_floorplan.odb,Floorplan)
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call stage_hash,$<,$(PLACE_INPUTS),$(RESULTS)/3_place.odb,Placement)
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call stage_hash,$<,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,Clock tree)
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call stage_hash,$<,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,Routing)
+
+$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+	$(call stage_hash,$<,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,Final report)
+
+# Stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	rm -f $@
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	rm -f $@
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	rm -f $@
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/global_place.done
+	rm -f $@
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	rm -f $@
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	rm -f $@
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	rm -f $@
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+.PHONY: synth floorplan place cts route final
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# CI runs the flow through global placement and stops on any of: an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro
+# or an unconnected supply.
+.PHONY: ci-flow
+ci-flow: $(STAMPS)/global_place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+# Timing at the slow corner in the functional mode, utilization, static IR
+# drop and a layout picture of the placed design
+.PHONY: place-report
+place-report: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=place_report
+	QT_QPA_PLATFORM=offscreen LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/place.png \
+		openroad -no_init -exit $(CURDIR)/flow/layout_image.tcl
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_WORK)

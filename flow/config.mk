@@ -1,0 +1,71 @@
+# Lulo-SCE settings for OpenROAD-flow-scripts, asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = lulo_sce
+export DESIGN_NICKNAME = lulo_sce
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/lulo_sce_flow.sdc
+
+# POST_CTS_TCL sources the constraints again, and ORFS has unset SDC_FILE by then.
+export LULO_FLOW_SDC = $(SDC_FILE)
+
+# Macros
+MACRO_NAMES = fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The macros ship no layout, so the GDS merge leaves their cells empty.
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Corners
+# Synthesis maps at the slow corner. Every later stage loads slow and fast, so
+# that hold is repaired at the fast corner.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# RVT comes first, so flops, tie cells and clock buffers are RVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Floorplan
+# The outline is derived from the first synthesis at 54% utilization and stays
+# fixed from then on. The core sits on whole sites and rows.
+export DIE_AREA = 0 0 199.746 143.91
+export CORE_AREA = 2.16 2.16 197.586 141.75
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each run that decided something has its own record. Timing is setup at the
+slow corner in the functional mode and hold at the fast corner, in ps, with
+ideal clocks before the tree. Overflow is global placement's final overflow.
+Area is standard cells without taps plus macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,762.0 + 7,525.1
+     - :doc:`first_synthesis`
+   * - Floorplan with names from before the RTL
+     - failed in the scan swap
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`place`
+   * - Stand-in constraints, M5 at 5.4 um
+     - detailed placement
+     - +64.5
+     - 0
+     - -5.4
+     - 0.193
+     - not run
+     - 7,208.5 + 7,525.1
+     - :doc:`power_grid`
+   * - Committed constraints, M5 at 2.7 um
+     - detailed placement
+     - +63.9
+     - 0
+     - -6.3
+     - 0.194
+     - not run
+     - 7,263.6 + 7,525.1
+     - :doc:`place`
