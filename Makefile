@@ -69,9 +69,17 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
+# The scan swap destroys each flop and makes it again under its name, so the
+# constraints held in that session lose every exception that names a swapped
+# flop. What write_sdc then saves has lost the -to of those exceptions, which
+# turns the crossing bounds into a 943 ps bound and a hold false path on every
+# path from clk and pclk. The committed constraints replace that copy before
+# any later stage reads it.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
 	rm -f $@
-	$(ORFS) do-floorplan
+	$(ORFS) do-2_1_floorplan
+	cp constraints/lulo_sce_flow.sdc $(RESULTS)/2_1_floorplan.sdc
+	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
 
 $(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
@@ -126,3 +134,6 @@ place-report: $(STAMPS)/place.done
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# CI, sign-off and the project's own checks
+include flow/ci.mk flow/own_checks.mk

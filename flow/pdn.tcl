@@ -1,5 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, M7 between the reserved
-# bands, M8 and M9 on top with the supply pins on M9
+# Power grid of the block
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]

@@ -1,7 +1,6 @@
 # Pin placement by edge, following the data flow from west to east
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set die_left [ord::dbu_to_microns [$die xMin]]
 set die_bottom [ord::dbu_to_microns [$die yMin]]

@@ -1,4 +1,4 @@
-# Placed design in the functional mode: timing, utilization and IR drop
+# Report on the placed design in the functional mode
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

@@ -49,3 +49,16 @@ layer resistances, the flow's M8 and M9 values, default switching activity
 and the SRAMs' 3 mW. They are estimates. Sign-off computes the drop at the
 typical corner with the workload's activity and the kit's resistances, and
 that run has not been made yet.
+
+Band check
+----------
+
+``flow/pdn_check.tcl`` fails the floorplan stage when a supply shape on M7
+enters a reserved band. On a floorplan database with one VDD strap added
+by hand at x = 22 um, inside the band from 19.2 to 25.6 um, it stopped with::
+
+   [ERROR FLW-0922] VDD M7 shape at x 22.0 enters a reserved band.
+
+pdngen itself keeps out of the bands, because they are obstructions on M7.
+With the M7 pitch cut to a third, it made 39 strap pieces, all between the
+bands.

@@ -45,7 +45,7 @@ Area is standard cells without taps plus macros, in um2.
      - not run
      - 7,208.5 + 7,525.1
      - :doc:`power_grid`
-   * - Committed constraints, M5 at 2.7 um
+   * - Damaged constraints in the flow, M5 at 2.7 um
      - detailed placement
      - +63.9
      - 0
@@ -54,3 +54,39 @@ Area is standard cells without taps plus macros, in um2.
      - not run
      - 7,263.6 + 7,525.1
      - :doc:`place`
+   * - Same, on to the tree with the north row flush with the core edge
+     - failed in the tree stage (DPL-0036)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`clock_tree`
+   * - Same, with a clock strip of 12 rows
+     - clock tree, after repair
+     - -60.9
+     - -135.4
+     - -146.2
+     - 0.194
+     - not run
+     -
+     - :doc:`clock_tree`
+   * - Committed constraints in the flow, clock strip
+     - detailed placement
+     - +25.9
+     - 0
+     - -5.8
+     - 0.194
+     - not run
+     - 7,204.7 + 7,525.1
+     - :doc:`place`
+   * - Same, on to the tree
+     - clock tree, after repair
+     - -0.5
+     - -0.5
+     - +1.5
+     - 0.194
+     - not run
+     -
+     - :doc:`clock_tree`
