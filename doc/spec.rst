@@ -418,8 +418,11 @@ plus macros over the core area, on the design at the floorplan after the scan
 flip-flops are swapped in, and without taps, tree and repair buffers. Those
 add several points later. The macros take 7,525 um2 (eight of 702.2, one of
 1,556.1 and one of 351.1). With the first estimate of 6,400 um2 of standard
-cells the core is about 13,925 / 0.54 = 25,790 um2, or 190 x 136 um. The
-outline is fixed from the first synthesis and frozen with the RTL.
+cells the core would be about 13,925 / 0.54 = 25,790 um2, or 190 x 136 um.
+The first synthesis gave 6,762 um2, and 7,188 um2 after the scan swap, so the
+core is 14,713 / 0.54 = 27,247 um2. On whole rows and sites that is 195.43 x
+139.59 um (27,280 um2, 53.9%), inside a die of 199.75 x 143.91 um. The outline
+is fixed from the first synthesis and frozen with the RTL.
 
 Data flows from west to east.
 

@@ -59,6 +59,16 @@ SLVT, so the leakage recovery has work to do later). The plan expected about
 because DFFHQN has only an inverted output. A later synthesis of the current
 RTL gave 56,731 cells, 5,905 flops and 6,811.7 um2.
 
+Number of lanes
+---------------
+
+``LANES`` stays at 32. The count above is 18% over the planned 48,000 cells,
+and halving the lanes would take most of the MAC array's 31,772 cells away,
+but a tile would then take 35,280 cycles (35,305 measured on the compute
+engine alone), about twice the limit of 18,000. At 32 lanes the bench
+measures 17,669. The planned cell count now follows this synthesis, well
+inside the specification's ceiling of 96,000.
+
 Outline
 -------
 
