@@ -90,3 +90,12 @@ Area is standard cells without taps plus macros, in um2.
      - not run
      -
      - :doc:`clock_tree`
+   * - Leakage recovery trial on the placed design
+     - placement, Vt recovered (placement overlaps)
+     - +4.1
+     - 0
+     - -6.3
+     -
+     - not run
+     -
+     - :doc:`vt_recovery_trial`
