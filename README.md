@@ -83,3 +83,27 @@ stage reruns only when the content of its inputs changes.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` and `make signoff`, which rebuilds everything to
 GDS and runs the sign-off command and the project's own checks.
+
+## Known weaknesses
+
+- One control mutant survives in the APB busy flag. It only moves the fall
+  of `STATUS.BUSY` at the end of a frame by one `pclk` cycle, which reads of
+  two cycles each cannot pin down.
+- The flow constraints bound `scan_en` into the `pclk` registers to one
+  `clk` period, far tighter than the 5 ns that the `shift` mode needs. Repair
+  spends several minutes a stage on about 1,200 such endpoints.
+- The stream valid and ready outputs pass through the core reset's fan-out
+  on their way out, which makes them the worst placed paths (+25.9 ps). A
+  copy of the reset synchronizer's last stage at each port would shorten
+  them.
+- The clock tree does not yet clock the macros early or keep the port
+  registers within 30 ps of the mean arrival.
+- The fast and slow RVT libraries disagree on some XOR, XNOR and half-adder
+  arcs (STA-1111), so fast-corner figures on those cells are unchecked.
+- The leakage recovery script is not yet a stage of the flow.
+- The four-state check treats `res_tuser` as payload of the result stream,
+  judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
+  check.
+- The `make ci` run from a clean clone of commit 5d33930 passed in about 18
+  minutes: the sign-off groups, the flow through global placement, the early
+  sign-off run and the floorplan check.
