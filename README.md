@@ -16,7 +16,8 @@ and the mask memory in the south west.
 clock tree are in place, and the bench, coverage and mutant checks pass.
 Routing, GDS and the full sign-off run are still open, and so are the Vt mix
 (SLVT above its limit) and the clock tree's macro and port-register offsets.
-Every open item stands in `signoff/pending` with its figure.
+Every open item stands in `signoff/pending` with its figure. `make ci` from a
+clean clone of commit 5d33930 passed in about 18 minutes.
 
 ## Targets and results
 
@@ -104,6 +105,3 @@ GDS and runs the sign-off command and the project's own checks.
 - The four-state check treats `res_tuser` as payload of the result stream,
   judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
   check.
-- The `make ci` run from a clean clone of commit 5d33930 passed in about 18
-  minutes: the sign-off groups, the flow through global placement, the early
-  sign-off run and the floorplan check.
