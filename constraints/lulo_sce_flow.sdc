@@ -56,8 +56,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # paths, and times it from clk so that its nets are buffered within a period.
 if {![info exists ::scan_enable_held]} {
     set_input_delay {*}$core_outside 0 [get_ports scan_en]
-    # Into the pclk domain scan_en is bounded like a crossing, to one clk period
-    set_max_delay 943 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+    # Into the pclk domain scan_en is bounded to 4 ns, inside the 5 ns that the
+    # shift mode leaves it. One clk period cost repair minutes on 1,200 SE pins.
+    set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
     # A static input has no hold check against the other clock
     set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 }

@@ -99,3 +99,12 @@ Area is standard cells without taps plus macros, in um2.
      - not run
      -
      - :doc:`vt_recovery_trial`
+   * - First routing run, from the tree above
+     - global route, repaired; detailed route stopped in its first iteration
+     - +0.3
+     -
+     - +10 (margin)
+     - 0 (global route)
+     - not run
+     - 15,674 (cells and macros)
+     - :doc:`route_trial`

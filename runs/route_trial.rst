@@ -1,0 +1,54 @@
+First routing run
+=================
+
+The clock tree database of :doc:`clock_tree` (committed constraints, clock
+strip, -0.5 ps setup and +1.5 ps hold after its repair) was taken on through
+the stock routing stage with 6 threads, as a copy outside the main build
+folder so that the tree stage could keep changing.
+
+Global route
+------------
+
+Global routing found no overflow on any layer, and M7 stayed almost empty
+with its reserved bands taken out of the resources::
+
+   Layer         Resource        Demand        Usage (%)
+   M2              562260        185179           32.93%
+   M3              704744        167732           23.80%
+   M4              549952        100936           18.35%
+   M5              581678         27933            4.80%
+   M6              466726         41268            8.84%
+   M7              310619          1997            0.64%
+   Total          3175979        525045           16.53%
+   [INFO GRT-0018] Total wirelength: 391911 um
+
+The repair after global routing started from 1,206 setup misses, nearly all
+on the ``SE`` pins of the ``pclk`` registers, which the flow constraints
+bound from ``scan_en`` to one ``clk`` period. It ended at +0.26 ps after
+six minutes, and then inserted 532 hold buffers (most on scan ``SI`` pins and
+the SRAM write-data pins)::
+
+   [INFO RSZ-0094] Found 1206 endpoints with setup violations.
+   final |  ... |  0.256 | ... | 0 | core_reset_sync/first_stage$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 532 hold buffers.
+   Design area 15674 um^2 57% utilization.
+
+Antenna repair found nothing (ASAP7 has no antenna rules).
+
+Detailed route
+--------------
+
+Detailed routing had not finished its first iteration after 30 minutes on 6
+threads, with about 4,900 violations at 60% of it, when the session's time
+ran out. The run was stopped there. Nothing after global routing (detailed
+route, fill, GDS, extraction, sign-off) has been seen yet.
+
+For the next run
+----------------
+
+- The flow constraints now bound ``scan_en`` into ``pclk`` to 4 ns, inside
+  the 5 ns that the ``shift`` mode leaves it, so that repair does not spend
+  its time there. The next run from synthesis will show the effect.
+- Give detailed routing 8 threads and start it early in a session. The
+  closing notes of the sign-off tool report about 50 minutes of detailed
+  routing for 59,000 cells on 8 cores.

@@ -90,9 +90,10 @@ GDS and runs the sign-off command and the project's own checks.
 - One control mutant survives in the APB busy flag. It only moves the fall
   of `STATUS.BUSY` at the end of a frame by one `pclk` cycle, which reads of
   two cycles each cannot pin down.
-- The flow constraints bound `scan_en` into the `pclk` registers to one
-  `clk` period, far tighter than the 5 ns that the `shift` mode needs. Repair
-  spends several minutes a stage on about 1,200 such endpoints.
+- Until the last commit, the flow constraints bounded `scan_en` into the
+  `pclk` registers to one `clk` period, and repair spent several minutes a
+  stage on about 1,200 such endpoints. The bound is now 4 ns, which no run has
+  used yet.
 - The stream valid and ready outputs pass through the core reset's fan-out
   on their way out, which makes them the worst placed paths (+25.9 ps). A
   copy of the reset synchronizer's last stage at each port would shorten
