@@ -14,7 +14,8 @@ and the mask memory in the south west.
 
 **Status: not signed off.** The RTL, bench, constraints and flow through the
 clock tree are in place, and the bench, coverage and mutant checks pass.
-Routing, GDS and the full sign-off run are still open, and so are the Vt mix
+Global routing has run without overflow; detailed routing, GDS and the full
+sign-off run are still open, and so are the Vt mix
 (SLVT above its limit) and the clock tree's macro and port-register offsets.
 Every open item stands in `signoff/pending` with its figure. `make ci` from a
 clean clone of commit 5d33930 passed in about 18 minutes.
@@ -90,10 +91,10 @@ GDS and runs the sign-off command and the project's own checks.
 - One control mutant survives in the APB busy flag. It only moves the fall
   of `STATUS.BUSY` at the end of a frame by one `pclk` cycle, which reads of
   two cycles each cannot pin down.
-- Until the last commit, the flow constraints bounded `scan_en` into the
-  `pclk` registers to one `clk` period, and repair spent several minutes a
-  stage on about 1,200 such endpoints. The bound is now 4 ns, which no run has
-  used yet.
+- The recorded runs bounded `scan_en` into the `pclk` registers to one `clk`
+  period in the flow constraints, and repair spent several minutes a stage on
+  about 1,200 such endpoints. The flow constraints now give it 4 ns, which no
+  run has used yet.
 - The stream valid and ready outputs pass through the core reset's fan-out
   on their way out, which makes them the worst placed paths (+25.9 ps). A
   copy of the reset synchronizer's last stage at each port would shorten
