@@ -38,10 +38,18 @@ Antenna repair found nothing (ASAP7 has no antenna rules).
 Detailed route
 --------------
 
-Detailed routing had not finished its first iteration after 30 minutes on 6
-threads, with about 4,900 violations at 60% of it, when the session's time
-ran out. The run was stopped there. Nothing after global routing (detailed
-route, fill, GDS, extraction, sign-off) has been seen yet.
+The first iteration of detailed routing took 55 minutes on 6 threads and
+ended with 12,204 violations::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 50% with 2469 violations.
+       Completing 100% with 7732 violations.
+   [INFO DRT-0199]   Number of violations = 12204.
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The run was stopped early in the second iteration, when the session's time
+ran out, so the violations were neither resolved nor looked at by type or
+place. Nothing after that (fill, GDS, extraction, sign-off) has been seen.
 
 For the next run
 ----------------
@@ -52,3 +60,7 @@ For the next run
 - Give detailed routing 8 threads and start it early in a session. The
   closing notes of the sign-off tool report about 50 minutes of detailed
   routing for 59,000 cells on 8 cores.
+- Read the first iteration's violations by rule and place
+  (``5_route_drc.rpt``) before another full run. 12,204 after the first
+  iteration is high for 16.5% track use, so the SRAM pin channels and the
+  clock strip are the first places to look.

@@ -100,11 +100,11 @@ Area is standard cells without taps plus macros, in um2.
      -
      - :doc:`vt_recovery_trial`
    * - First routing run, from the tree above
-     - global route, repaired; detailed route stopped in its first iteration
+     - detailed route, stopped in its second iteration
      - +0.3
      -
      - +10 (margin)
      - 0 (global route)
-     - not run
+     - 12,204 after the first iteration
      - 15,674 (cells and macros)
      - :doc:`route_trial`
