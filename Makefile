@@ -24,8 +24,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/lulo_sce_flow.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/vt_recover.tcl
 ROUTE_INPUTS =
+ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl
 FINAL_INPUTS = flow/final_pre.tcl
 
 # A stage reruns when the hash of its inputs, its section of flow/config.mk or
@@ -58,9 +59,12 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
 	$(call stage_hash,$<,$(CTS_INPUTS),$(RESULTS)/4_cts.odb,Clock tree)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
-	$(call stage_hash,$<,$(ROUTE_INPUTS),$(RESULTS)/5_route.odb,Routing)
+	$(call stage_hash,$<,$(ROUTE_INPUTS),$(RESULTS)/5_2_route.odb,Routing)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
+	$(call stage_hash,$<,$(ECO_INPUTS),$(RESULTS)/5_route.odb,Routing)
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,Final report)
 
 # Stages
@@ -97,24 +101,49 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
+# Detailed routing ends at 5_2_route.odb. The ECO stage repairs what timing
+# the extracted block still misses, recovers leakage by Vt swaps, fills, and
+# writes 5_route.odb, which the final stage reads.
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(ORFS) do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	rm -f $@
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts route eco final
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
+
+# Hand-off views for chip integration, in build/handoff: GDS, abstract LEF,
+# netlists, SPEF, resolved functional SDC, one Liberty timing model per corner
+# (each in a session of its own) and the Vt report.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+.PHONY: handoff
+handoff: $(STAMPS)/final.done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/lulo_sce.gds
+	HANDOFF_VIEW=layout HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_layout
+	HANDOFF_VIEW=sdc HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_sdc
+	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
+	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
+	scripts/vt_mix $(RESULTS)/6_final.odb > $(HANDOFF_DIR)/lulo_sce_vt.txt
 
 # CI runs the flow through global placement and stops on any of: an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro

@@ -11,6 +11,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/lulo_sce_flow.sdc
 
 # POST_CTS_TCL sources the constraints again, and ORFS has unset SDC_FILE by then.
 export LULO_FLOW_SDC = $(SDC_FILE)
+export LULO_FUNC_SDC = $(PROJECT_DIR)/constraints/lulo_sce_func.sdc
 
 # Macros
 MACRO_NAMES = fakeram_256x64 fakeram7_64x256 fakeram7_256x32
@@ -58,6 +59,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Clock tree
+export LULO_FLOW_DIR = $(PROJECT_DIR)/flow
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl

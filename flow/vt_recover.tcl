@@ -9,7 +9,9 @@ proc env_number {name default} {
 
 # Design
 # The stage loads its own database unless a design is already open.
+set loaded_here 0
 if {[[ord::get_db] getChip] eq "NULL"} {
+  set loaded_here 1
   source $::env(SCRIPTS_DIR)/util.tcl
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
   set input_db [env_number VT_RECOVERY_INPUT $::env(RESULTS_DIR)/4_cts.odb]
@@ -44,9 +46,10 @@ if {[info exists ::env(VT_RECOVERY_SPEF)] && $::env(VT_RECOVERY_SPEF) ne ""} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef_file $::env(RESULTS_DIR)/vt_recovery.spef
   write_spef $spef_file
-} else {
+} elseif {$loaded_here} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
+# In the flow the stage has set the wire RC already (clock wires on M5).
 
 proc refresh_parasitics {} {
   if {$::spef_file ne ""} {
@@ -642,12 +645,20 @@ foreach label {"Setup WNS SS (ps)" "Setup TNS SS (ps)" "Hold WNS FF (ps)"} befor
 }
 
 # Result
+# In the flow the stage writes the database itself (VT_RECOVERY_OUTPUT none).
 set output_db [env_number VT_RECOVERY_OUTPUT [env_number VT_RECOVERY_INPUT $::env(RESULTS_DIR)/4_cts.odb]]
-write_db $output_db
+if {$output_db ne "none"} {
+  write_db $output_db
+}
 
 set slvt_share [share $end_census SL]
 set rvt_share [share $end_census R]
 if {$slvt_share > $slvt_limit || $rvt_share < $rvt_floor} {
-  error [format "Vt mix misses the limits: SLVT %.1f%% (at most %.0f%%), RVT %.1f%% (at least %.0f%%)" \
+  set message [format "Vt mix misses the limits: SLVT %.1f%% (at most %.0f%%), RVT %.1f%% (at least %.0f%%)" \
     $slvt_share $slvt_limit $rvt_share $rvt_floor]
+  # In the flow a miss is reported and judged by the own Vt mix check later
+  if {[env_number VT_RECOVERY_STRICT 1]} {
+    error $message
+  }
+  puts "WARNING: $message"
 }

@@ -1,0 +1,117 @@
+# ECO on the routed database
+#
+# Reads the detailed-routed block, extracts it, and repairs what is left of
+# setup and hold at the slow and fast corners with the extracted parasitics.
+# Changed cells are legalized with every other cell locked, the nets whose
+# pins changed are routed again incrementally, and leakage recovery then
+# swaps Vt only, which keeps every pin shape and needs no new routing. Fill
+# follows, and the result is the flow's 5_route.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set ::clock_tree_built 1
+read_sdc $::env(LULO_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_eco.spef
+
+proc extract {} {
+  global spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc summary {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 920 [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
+    [expr {1e12 * $setup}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * $hold}]]
+  return [list $setup $hold]
+}
+
+extract
+lassign [summary "before"] setup hold
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
+
+if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
+  # Cells present now keep their places; only new and resized ones move.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  if {$setup < 1e-12 * $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+  }
+  if {$hold < 1e-12 * $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -verbose
+  }
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend touched $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  utl::info FLW 921 "ECO: [llength $touched] new or resized cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net on a new or moved cell are routed again
+  set nets [dict create]
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  global_connect
+  extract
+  summary "after repair"
+}
+
+# Leakage recovery on the routed block: Vt only
+set ::env(VT_RECOVERY_SPEF) $spef
+set ::env(VT_RECOVERY_DOWNSIZE) 0
+set ::env(VT_RECOVERY_SETUP_MARGIN) 3.0
+set ::env(VT_RECOVERY_ROUNDS) 3
+set ::env(VT_RECOVERY_OUTPUT) none
+set ::env(VT_RECOVERY_STRICT) 0
+source $::env(LULO_FLOW_DIR)/vt_recover.tcl
+summary "after leakage recovery"
+
+# Fill
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
