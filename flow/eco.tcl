@@ -16,9 +16,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_eco.spef
 
+define_process_corner -ext_model_index 0 X
 proc extract {} {
   global spef
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {

@@ -118,3 +118,91 @@ hold buffers follow largely from that and from port registers far from the
 mean. Neither the separate SRAM branch nor the port register placement
 within 30 ps of the mean is written yet. Routing has not been run on this
 tree.
+
+Own branches for the SRAMs and the port registers
+-------------------------------------------------
+
+Run of commit c5a7624, from synthesis, 8 threads. ``flow/clock_branches.tcl``
+takes the ten SRAM clock pins and the 326 ungated registers on stream port
+paths off ``clk`` before the tree is built, and after it hangs each SRAM and
+each of 32 register clusters on a buffer of its own, tapped from the ungated
+tree through a chain of delay stages. The taps, stage counts and the final
+buffer's Vt are corrected over 16 rounds from measured arrivals at the slow
+corner (placement parasitics)::
+
+   [INFO FLW-0901] Clock branches: 10 SRAM clock pins and 326 port registers in 32 clusters taken off clk before the tree
+   [INFO FLW-0906] Clock branches round 1: register mean 483.1 ps, worst branch error -235.9 ps, 42 branches changed
+   [INFO FLW-0906] Clock branches round 8: register mean 487.3 ps, worst branch error 27.0 ps, 17 branches changed
+   [INFO FLW-0906] Clock branches round 16: register mean 487.2 ps, worst branch error -17.1 ps, 9 branches changed
+
+After the last legalization, 35 of the 42 branches were within 20 ps of
+their targets, five were 27 to 41 ps late and two 87 and 92 ps late. The
+loop kept changing a few branches up to its last round and did not measure
+after its last change: a tap on a wide tree net moves by up to 90 ps when
+other taps or the legalizer change that net's wiring.
+
+``scripts/clock_report`` on the database after the stage (placement
+parasitics, no derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - TT
+   * - Register insertion, mean (ps)
+     - 485.8
+     - 285.5
+     - 358.5
+   * - Register skew (ps)
+     - 236.9
+     - 215.3
+     - 223.5
+   * - SRAMs before the register mean, mean (ps)
+     - 35.0
+     - 29.3
+     - 31.0
+   * - SRAMs outside 20 to 60 ps early
+     - 2
+     - 6
+     - 5
+   * - Port registers, worst offset from the mean (ps)
+     - +102.6
+     - +116.2
+     - +103.2
+   * - Port registers, mean offset (ps)
+     - +26.3
+     - +19.8
+     - +22.8
+   * - Register clock slew, worst (ps)
+     - 90.6
+     -
+     - 87.5
+
+The worst port registers are those of the two late branches. The slew
+misses at 13 registers of one gated branch: the tree builder put the leaf
+buffer of ``compute/sequencer/assembly_clk`` 47 um below its registers,
+which lie in a row 50 um long in the clock strip.
+
+The post-tree repair then fixed 3 setup endpoints and inserted 4,620 hold
+buffers, and leakage recovery (25 ps setup margin) ran four rounds::
+
+   Start: RVT 34460 (55.2%), LVT 6552 (10.5%), SLVT 21375 (34.3%), setup WNS 3.6 ps TNS 0.0 ps (SS), hold WNS 4.2 ps (FF), leakage 297.00 uW (TT)
+   Round 4: RVT 48671 (78.0%), LVT 11242 (18.0%), SLVT 2474 (4.0%), setup WNS 6.8 ps TNS 0.0 ps (SS), hold WNS 4.2 ps (FF), leakage 52.41 uW (TT)
+
+Changes tried on copies, not yet in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both were run on a copy of the first routing run's tree and on this run's
+tree, outside the flow:
+
+- Every branch keeps at least one delay stage, and the first stage stands
+  next to the tap's driver, so a tap net carries only a short stub and its
+  wiring no longer shifts the branch. The last round only measures, and
+  each branch falls back to the best setting it had. On the copy the worst
+  branch ended at +29 ps and 37 of 40 branches within 10 ps (against +92 ps
+  and 27 of 42 within 10 ps in this run).
+- Clock buffers whose registers see more than 50 ps at SS move to the median
+  of their sinks before the branches are hung. On this run's tree that moved
+  the one buffer above and left no register clock pin above 50 ps at SS.
