@@ -68,6 +68,11 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The first routing run was down to 3 violations (M3 against supply via
+# stacks) after its sixth iteration and then spent about 15 minutes on each
+# further one without change. Detailed routing stops after eight; what is
+# left goes to the ECO stage's routing and, failing that, to the DRC list.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
