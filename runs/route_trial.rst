@@ -64,3 +64,67 @@ For the next run
   (``5_route_drc.rpt``) before another full run. 12,204 after the first
   iteration is high for 16.5% track use, so the SRAM pin channels and the
   clock strip are the first places to look.
+
+Detailed route again, to its stubborn iterations
+------------------------------------------------
+
+The same global-route database (``5_1_grt.odb`` of this run) was routed
+again with the stock stage on 6 threads. The first iteration repeated the
+earlier count exactly (12,204). Pin access took 9 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Minutes
+   * - 0
+     - 12,204
+     - 39
+   * - 1
+     - 1,274
+     - 52
+   * - 2
+     - 883
+     - 32
+   * - 3
+     - 44
+     - 20
+   * - 4 (guides tiles)
+     - 5
+     - 7
+   * - 5 (guides tiles)
+     - 3
+     - 3
+   * - 6 (guides tiles)
+     - 3
+     - 3
+   * - 7 (stubborn tiles)
+     - stopped after 15 minutes at 3
+     -
+
+The report written after the fifth iteration shows what was left, all on M3
+and all against the supply::
+
+   violation type: Short
+     srcs: net:VDD net:clknet_0_apb_regs\/scale_word\[9\].write_clk
+     bbox = (80.9070, 7.8130) - (80.9100, 7.8470) on Layer M3
+   violation type: Metal Spacing
+     srcs: net:apb_regs/_1090_ net:VSS
+     bbox = (107.8050, 15.1030) - (107.8200, 15.1370) on Layer M3
+
+Every crossing of an M5 strap with an M2 rail carries a via stack through
+M3 and M4, and with the M5 straps at 2.7 um these stand every 1.35 um along
+each row. They are the likely cause of both the M2 and M3 spacing work in the
+first iterations and of the three that stayed. The stubborn iterations would
+have gone on to the stock limit of 64. The run was stopped, so it wrote no
+routed database.
+
+What followed
+~~~~~~~~~~~~~
+
+- Detailed routing now ends after eight iterations
+  (``DETAILED_ROUTE_END_ITERATION``); what is left goes to the ECO stage's
+  routing and, failing that, to the DRC list.
+- A run with the M5 straps at 4.05 um (two thirds of the via stacks, about
+  2.5% expected drop) is on its way, to compare routing time and drop.
