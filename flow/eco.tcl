@@ -91,7 +91,7 @@ if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -verbose 1
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   global_connect
   extract
   summary "after repair"
