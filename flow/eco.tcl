@@ -39,6 +39,9 @@ lassign [summary "before"] setup hold
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
+# The main routing runs into its stubborn-tile iterations, about 30 minutes
+# each on this block, after five or six; the ECO's routing stops before them.
+set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 3}]
 
 if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
   # Cells present now keep their places; only new and resized ones move.
@@ -91,7 +94,7 @@ if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $eco_route_iterations -verbose 1
   global_connect
   extract
   summary "after repair"
