@@ -50,6 +50,8 @@ if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
 
+  # Routing layers and adjustments as in the global route stage
+  source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   if {$setup < 1e-12 * $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
@@ -93,7 +95,6 @@ if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $eco_route_iterations -verbose 1
   global_connect
   extract

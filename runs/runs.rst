@@ -108,3 +108,30 @@ Area is standard cells without taps plus macros, in um2.
      - 12,204 after the first iteration
      - 15,674 (cells and macros)
      - :doc:`route_trial`
+   * - First routing run, routed again on 6 threads
+     - detailed route, stopped in its eighth iteration (stubborn tiles)
+     -
+     -
+     -
+     - 0 (global route)
+     - 3 after the sixth iteration
+     -
+     - :doc:`route_trial`
+   * - Own clock branches and leakage recovery (commit c5a7624), tree stage
+     - clock tree, after repair and leakage recovery
+     - +6.8
+     - 0
+     - +4.2
+     - 0.194
+     - not run
+     - 15,187 (cells and macros)
+     - :doc:`clock_tree`
+   * - Same, routed (iteration limit of commit 839e28e)
+     - detailed route
+     - +0.2 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0 (global route)
+     - 0 after the seventh iteration
+     - 15,626 (cells and macros, global route)
+     - :doc:`route_run2`

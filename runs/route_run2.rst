@@ -1,0 +1,75 @@
+Second routing run: own clock branches and leakage recovery
+==========================================================
+
+The run of commit c5a7624 from synthesis (8 threads to the global route),
+with the clock tree of :doc:`clock_tree` (own branches for the SRAMs and the
+port registers, leakage recovery after the tree). Its detailed routing was
+stopped in the second iteration and started again from the same global
+route with the iteration limit of commit 839e28e and 12 threads.
+
+Global route
+------------
+
+No overflow on any layer; the reserved M7 bands stayed empty::
+
+   M2              562287        183017           32.55%             0 /  0 /  0
+   M3              704744        164893           23.40%             0 /  0 /  0
+   M7              310619          1529            0.49%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 385663 um
+
+Leakage recovery had left the design with +6.8 ps at SS on placement
+parasitics; with global-route parasitics 217 endpoints failed setup (-17.6 ps
+at worst). The repair after global routing closed them and then hold::
+
+   [INFO RSZ-0094] Found 217 endpoints with setup violations.
+       final | ... |    0.178 | ... | compute/mac_array/output_row\[0\].product\[13\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 246 hold buffers.
+   Design area 15626 um^2 57% utilization.
+
+Bounding ``scan_en`` into ``pclk`` to 4 ns in the flow constraints removed the
+1,206 setup endpoints of the first routing run's repair.
+
+Detailed route
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Minutes (12 threads)
+     - CPU hours
+   * - 0
+     - 11,711
+     - 20
+     - 3.7
+   * - 1
+     - 1,388
+     - 30
+     - 5.6
+   * - 2
+     - 952
+     - 22
+     - 3.4
+   * - 3
+     - 22
+     - 15
+     - 2.0
+   * - 4 (guides tiles)
+     - 3
+     - 9
+     - 0.2
+   * - 5 (guides tiles)
+     - 3
+     - 0.2
+     -
+   * - 6 and 7 (stubborn tiles)
+     - 3
+     - about 30 each
+     -
+
+The first iteration's violations were nearly all on M2 and M3 (of 11,711:
+2,647 rechecks, 1,938 end-of-line keep-outs and 1,094 shorts on M2; 1,273
+spacing and 1,522 rechecks on M3). The first iteration costs the same CPU
+time as in :doc:`route_trial` (3.7 against 3.8 hours); with 12 threads it took
+half the time.
