@@ -12,36 +12,48 @@ and the mask memory in the south west.
 
 ![Placed layout](runs/place_small.png)
 
-**Status: not signed off.** The RTL, bench, constraints and flow through the
-clock tree are in place, and the bench, coverage and mutant checks pass.
-Global routing has run without overflow; detailed routing, GDS and the full
-sign-off run are still open, and so are the Vt mix
-(SLVT above its limit) and the clock tree's macro and port-register offsets.
-Every open item stands in `signoff/pending` with its figure. `make ci` from a
-clean clone of commit 5d33930 passed in about 18 minutes.
+**Status: not signed off.** RTL, bench, constraints and the flow to GDS are
+in place; the bench, coverage (100% of lines, 99.6% of branches) and mutant
+checks pass. The run of commit c5a7624 (routing limit of 839e28e) has been
+routed with no violation left after detailed routing (`runs/route_run2.rst`);
+its ECO, final and GDS stages and the full sign-off run on it are the
+work in progress that the next landing records. Open besides: the clock
+tree's SRAM and port-register offsets and the clock slew at one gated branch
+(`runs/clock_tree.rst`), and the routing time. Every open item stands in
+`signoff/pending` with its figure.
+
+RTL freeze is proposed at commit 643cd2e, the last that changed `rtl/` and
+`sim/`: the runs since then called for no RTL change. The outline that 54%
+utilization at 1.4:1 gives is a core of 195.426 x 139.59 um (27,279.5 um2)
+in a die of 199.746 x 143.91 um (28,745.4 um2), set in `flow/config.mk` and
+used by `flow/floorplan.tcl`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core clock at SS, func | 943 ps, WNS at least 0 | +25.9 ps placed (ideal clocks); -0.5 ps after the first tree | placement and clock tree, `runs/place.rst`, `runs/clock_tree.rst` |
+| Setup, core clock at SS, func | 943 ps, WNS at least 0 | +0.18 ps after the global-route repair (estimate); -4.4 ps extracted after detailed routing, before the ECO | run of c5a7624, `runs/route_run2.rst` |
+| Hold at SS and FF | at least 0 | -13.2 ps (worst corner) extracted after detailed routing, before the ECO | run of c5a7624 |
 | Cycles per changed tile | at most 18,000 | 17,669 | bench `+test=workload` |
 | First tile latency, 4 x 2 tiles | at most 32 (columns + 2) + 484 + 18,000 + 40 = 18,716 | 18,373 | bench `+test=workload` |
 | Utilization after the scan swap | 54% | 53.9% at the floorplan, 54.0% placed | `scripts/check_floorplan` on the placed database |
 | Aspect ratio | 1.4:1 | 1.400:1 (195.4 x 139.6 um core) | `scripts/check_floorplan` |
-| SLVT share | at most 32% | 37.6% placed (open) | placement run |
-| RVT share | at least 30% | 50.7% placed | placement run |
+| SLVT share | at most 32% | 4.0% after the tree stage | run of c5a7624, `runs/clock_tree.rst` |
+| RVT share | at least 30% | 78.0% after the tree stage | run of c5a7624 |
+| TT leakage of the standard cells | as low as timing allows | 52.4 uW after recovery, from 297.0 | run of c5a7624 |
 | Static IR drop | at most 3% per rail | 1.83% VDD, 1.75% VSS (flow estimate, placed) | `runs/power_grid.rst` |
-| Macro clock offset | about 40 ps before the registers | 24 ps after (open) | first tree, `scripts/clock_report` |
-| Port registers to mean arrival | within 30 ps | up to 140 ps (open) | first tree, `scripts/clock_report` |
-| Bench, coverage, mutants | pass | pass; one control mutant survives | `signoff run --only bench,coverage,mutants` |
+| Macro clock offset | about 40 ps before the registers (20 to 60) | 35 ps before on average at SS, two SRAMs 11 and 16 ps before (placement parasitics) | run of c5a7624, `scripts/clock_report` |
+| Port registers to mean arrival | within 30 ps | worst +102.6 ps at SS, mean +26.3 (placement parasitics) | run of c5a7624, `scripts/clock_report` |
+| Clock slew at TT | at most 60 ps | 87.5 ps at 13 registers of one gated branch | run of c5a7624, `scripts/clock_report` |
+| Detailed routing | no violation | 0 after the seventh iteration | run of c5a7624, `runs/route_run2.rst` |
+| M7 bands | empty of block shapes | empty at global route (0.49% of M7 used outside them) | run of c5a7624 |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass; 100% lines, 99.6% branches; one control mutant survives | `signoff run --only bench,coverage,mutants` |
 | Early sign-off on the placed database | pass | SIGNOFF PARTIAL, every check run passes | `signoff run --early` |
 | Crossings | pass | pass on the placed database | `signoff run --only crossings` |
 
-The figures come from the commit that last changed this table. Timing after
-the tree and the IR figures are estimates from placement parasitics, and the
-SRAMs have only typical timing views, so their derated timing is an estimate
-too.
+Each row names the run it comes from. Figures before extraction are
+estimates, and the SRAMs have only typical timing views, so their derated
+timing is an estimate too.
 
 ## Layout of the repository
 
@@ -83,27 +95,34 @@ empty build folder.
 stage reruns only when the content of its inputs changes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` and `make signoff`, which rebuilds everything to
-GDS and runs the sign-off command and the project's own checks.
+`make route`, `make eco` (timing repair and Vt-only leakage recovery on the
+extracted, routed block, then fill), `make final`, `make handoff` (GDS,
+abstract LEF, netlists, SPEF, SDC, one Liberty model per corner and the Vt
+report in `build/handoff`, described in `doc/integration.rst`) and
+`make signoff`, which rebuilds everything to GDS and runs the sign-off
+command and the project's own checks.
 
 ## Known weaknesses
 
 - One control mutant survives in the APB busy flag. It only moves the fall
   of `STATUS.BUSY` at the end of a frame by one `pclk` cycle, which reads of
   two cycles each cannot pin down.
-- The recorded runs bounded `scan_en` into the `pclk` registers to one `clk`
-  period in the flow constraints, and repair spent several minutes a stage on
-  about 1,200 such endpoints. The flow constraints now give it 4 ns, which no
-  run has used yet.
 - The stream valid and ready outputs pass through the core reset's fan-out
-  on their way out, which makes them the worst placed paths (+25.9 ps). A
-  copy of the reset synchronizer's last stage at each port would shorten
-  them.
-- The clock tree does not yet clock the macros early or keep the port
-  registers within 30 ps of the mean arrival.
+  on their way out, which makes them among the worst paths. A copy of the
+  reset synchronizer's last stage at each port would shorten them.
+- The clock tree's register skew is about 237 ps at SS: the tree builder
+  balances the gated branches coarsely. It costs about 4,600 hold buffers
+  after the tree.
+- The own clock branches of commit c5a7624 left two port-register branches
+  about 90 ps late and two SRAMs less than 20 ps early, and one gated branch
+  breaks the clock slew limit. A steadier version and a slew repair are
+  tried on a separate branch of the flow (`runs/clock_tree.rst`) and are not
+  in the committed flow yet.
+- Detailed routing takes about two hours on 12 threads, most of it in the
+  first three iterations on M2 and M3. The supply via stacks under the
+  2.7 um M5 straps are the suspected cause (`runs/route_trial.rst`).
 - The fast and slow RVT libraries disagree on some XOR, XNOR and half-adder
   arcs (STA-1111), so fast-corner figures on those cells are unchecked.
-- The leakage recovery script is not yet a stage of the flow.
 - The four-state check treats `res_tuser` as payload of the result stream,
   judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
   check.
