@@ -1,11 +1,11 @@
 # ECO on the routed database
 #
 # Reads the detailed-routed block, extracts it, and repairs what is left of
-# setup and hold at the slow and fast corners with the extracted parasitics.
-# Changed cells are legalized with every other cell locked, the nets whose
-# pins changed are routed again incrementally, and leakage recovery then
-# swaps Vt only, which keeps every pin shape and needs no new routing. Fill
-# follows, and the result is the flow's 5_route.odb.
+# setup at the slow and fast corners with the extracted parasitics by Vt
+# swaps, which keep every pin shape and need no new routing. Hold repair
+# needs buffers and incremental routing, which runs only with ECO_ROUTING=1.
+# Leakage recovery then swaps Vt only. Fill follows, and the result is the
+# flow's 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -21,6 +21,15 @@ proc extract {} {
   global spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# A swapped cell drops the parasitics of its nets, so the extracted ones are
+# read again before any figure is taken after a change.
+proc reread {} {
+  global spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -43,7 +52,27 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # each on this block, after five or six; the ECO's routing stops before them.
 set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 3}]
 
-if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
+# Setup: Vt swaps only, which keep every footprint and pin shape, so the
+# routing stands as it is.
+if {$setup < 1e-12 * $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  reread
+  summary "after Vt-only setup repair"
+}
+
+# Hold needs new buffers and so new routing. On this block the incremental
+# detailed route after global_route -end_incremental started from over
+# 550,000 violations for four hold buffers (runs/route_run2.rst), so the
+# routing ECO runs only when ECO_ROUTING is 1, and otherwise the hold misses
+# are reported and left open.
+set eco_routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : 0}]
+reread
+lassign [summary "before hold repair"] setup hold
+if {$hold < 1e-12 * $hold_margin && !$eco_routing} {
+  utl::warn FLW 922 "ECO: hold misses left open, routing ECO off"
+  report_checks -path_delay min -group_path_count 10 -format end
+} elseif {$hold < 1e-12 * $hold_margin} {
   # Cells present now keep their places; only new and resized ones move.
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -53,12 +82,7 @@ if {$setup < 1e-12 * $setup_margin || $hold < 1e-12 * $hold_margin} {
   # Routing layers and adjustments as in the global route stage
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
-  if {$setup < 1e-12 * $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
-  }
-  if {$hold < 1e-12 * $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -verbose
-  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   set touched {}
   foreach inst [$block getInsts] {
