@@ -54,9 +54,28 @@ set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $
 
 # Setup: Vt swaps only, which keep every footprint and pin shape, so the
 # routing stands as it is.
+# (With -match_cell_footprint and the -skip options, repair_timing crashed
+# with signal 11 on this block, so the moves are checked afterwards instead:
+# any change other than a Vt swap stops the stage.)
 if {$setup < 1e-12 * $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
-    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+  set other {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      lappend other "$name (new)"
+    } elseif {[regsub {_ASAP7_75t_(R|L|SL)$} [dict get $masters $name] {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $now {}]} {
+      lappend other "$name ([dict get $masters $name] to $now)"
+    }
+  }
+  if {[llength $other]} {
+    utl::error FLW 923 "ECO: setup repair made changes other than Vt swaps: [lrange $other 0 9]"
+  }
   reread
   summary "after Vt-only setup repair"
 }

@@ -73,3 +73,28 @@ The first iteration's violations were nearly all on M2 and M3 (of 11,711:
 spacing and 1,522 rechecks on M3). The first iteration costs the same CPU
 time as in :doc:`route_trial` (3.7 against 3.8 hours); with 12 threads it took
 half the time.
+
+ECO on the routed block
+-----------------------
+
+Extracted with the kit's rules and read at both corners, the routed block
+missed by little::
+
+   [INFO FLW-0920] ECO before: setup WNS -4.4 ps, TNS -8.2 ps, hold WNS -13.2 ps
+   [INFO RSZ-0094] Found 3 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0046] Found 4 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+
+The first attempt stopped at ``detailed_route`` on its layer arguments
+(DRT-0509). The second, with the layers from the global-route settings, took
+8 minutes of pin access and then reported, for the wires of the four hold
+buffers and the nets around them::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 556714 violations.
+
+It was stopped there. The ECO stage now repairs setup by Vt swaps only,
+which keep every pin shape, and leaves the hold misses open unless the
+routing ECO is asked for (``ECO_ROUTING=1``); why the incremental route
+treats the routed block so is not yet found.
