@@ -54,15 +54,19 @@ set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $
 
 # Setup: Vt swaps only, which keep every footprint and pin shape, so the
 # routing stands as it is.
-# (With -match_cell_footprint and the -skip options, repair_timing crashed
-# with signal 11 on this block, so the moves are checked afterwards instead:
-# any change other than a Vt swap stops the stage.)
+# The moves are checked afterwards: any change other than a Vt swap stops
+# the stage.
 if {$setup < 1e-12 * $setup_margin} {
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  # The resizer needs the incremental global router for the parasitics of
+  # the nets that it touches; without it repair_timing stopped on signal 11.
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+  global_route -end_incremental
   set other {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
