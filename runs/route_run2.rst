@@ -98,3 +98,28 @@ It was stopped there. The ECO stage now repairs setup by Vt swaps only,
 which keep every pin shape, and leaves the hold misses open unless the
 routing ECO is asked for (``ECO_ROUTING=1``); why the incremental route
 treats the routed block so is not yet found.
+
+Third attempt: setup by Vt swaps only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_timing`` with ``-match_cell_footprint`` and the skip options, and
+then with ``-skip_pin_swap -skip_gate_cloning`` alone, stopped on signal 11
+when the incremental global router was not started; inside
+``global_route -start_incremental`` it ran, and the stage checks afterwards
+that every move was a Vt swap::
+
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO FLW-0920] ECO after Vt-only setup repair: setup WNS 7.2 ps, TNS 0.0 ps, hold WNS -13.2 ps
+   [WARNING FLW-0922] ECO: hold misses left open, routing ECO off
+
+Two hold misses are left, both on scan inputs of stream port registers, whose
+clock branches were among the late ones (slow corner, flow constraints with
+``scan_en`` free)::
+
+   compute/buffers/write_data[50]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  456.08  442.84  -13.23 (VIOLATED)
+   change_detect/beat_data[85]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)  459.92  454.63   -5.29 (VIOLATED)
+
+In the functional mode ``scan_en`` is 0 and these paths are not timed; the
+``shift`` mode times them. Leakage recovery started from RVT 77.2%, LVT
+18.7%, SLVT 4.1%. The final stage, GDS and the sign-off run on this block
+had not been run when this record was written.

@@ -15,12 +15,14 @@ and the mask memory in the south west.
 **Status: not signed off.** RTL, bench, constraints and the flow to GDS are
 in place; the bench, coverage (100% of lines, 99.6% of branches) and mutant
 checks pass. The run of commit c5a7624 (routing limit of 839e28e) has been
-routed with no violation left after detailed routing (`runs/route_run2.rst`);
-its ECO, final and GDS stages and the full sign-off run on it are the
-work in progress that the next landing records. Open besides: the clock
-tree's SRAM and port-register offsets and the clock slew at one gated branch
-(`runs/clock_tree.rst`), and the routing time. Every open item stands in
-`signoff/pending` with its figure.
+routed with no violation left after detailed routing, and its ECO stage
+(ECO script of commit 67309ae, Vt swaps only) closed setup on the
+extracted block at +7.2 ps and left two hold misses on scan inputs
+(`runs/route_run2.rst`). The final stage, GDS and the full sign-off run on it
+have not been run yet. Open besides: the clock tree's SRAM and port-register
+offsets and the clock slew at one gated branch (`runs/clock_tree.rst`), and
+the routing time. Every open item stands in `signoff/pending` with its
+figure.
 
 RTL freeze is proposed at commit 643cd2e, the last that changed `rtl/` and
 `sim/`: the runs since then called for no RTL change. The outline that 54%
@@ -32,8 +34,8 @@ used by `flow/floorplan.tcl`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core clock at SS, func | 943 ps, WNS at least 0 | +0.18 ps after the global-route repair (estimate); -4.4 ps extracted after detailed routing, before the ECO | run of c5a7624, `runs/route_run2.rst` |
-| Hold at SS and FF | at least 0 | -13.2 ps (worst corner) extracted after detailed routing, before the ECO | run of c5a7624 |
+| Setup, core clock at SS, func | 943 ps, WNS at least 0 | +7.2 ps extracted after the ECO (flow extraction, flow constraints); -4.4 ps before it | run of c5a7624, `runs/route_run2.rst` |
+| Hold at SS and FF | at least 0 | -13.2 ps at SS on one scan input (shift paths; flow constraints with `scan_en` free), left open by the ECO | run of c5a7624, `runs/route_run2.rst` |
 | Cycles per changed tile | at most 18,000 | 17,669 | bench `+test=workload` |
 | First tile latency, 4 x 2 tiles | at most 32 (columns + 2) + 484 + 18,000 + 40 = 18,716 | 18,373 | bench `+test=workload` |
 | Utilization after the scan swap | 54% | 53.9% at the floorplan, 54.0% placed | `scripts/check_floorplan` on the placed database |
