@@ -128,3 +128,8 @@ command and the project's own checks.
 - The four-state check treats `res_tuser` as payload of the result stream,
   judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
   check.
+- On the routed block, `repair_timing` restricted to Vt swaps stopped on
+  signal 11 unless the incremental global router was running, and an
+  incremental detailed route for four hold buffers started from 556,714
+  violations. The ECO stage therefore repairs setup by Vt swaps only and
+  leaves hold misses open unless `ECO_ROUTING=1` (`runs/route_run2.rst`).
