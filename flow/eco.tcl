@@ -1,30 +1,31 @@
 # ECO on the routed database
 #
-# Reads the detailed-routed block, extracts it, and repairs what is left of
-# setup at the slow and fast corners with the extracted parasitics by Vt
-# swaps, which keep every pin shape and need no new routing. Hold repair
-# needs buffers and incremental routing, which runs only with ECO_ROUTING=1.
-# Leakage recovery then swaps Vt only. Fill follows, and the result is the
-# flow's 5_route.odb.
+# Runs in two sessions. With ECO_STEP=extract the first extracts the
+# detailed-routed block and writes its SPEF, and nothing else. The second
+# reads the block and that SPEF, repairs what is left of setup at the slow
+# and fast corners by Vt swaps, which keep every pin shape and need no new
+# routing, recovers leakage by Vt swaps, places fill and writes the flow's
+# 5_route.odb. extract_parasitics drops the router's patch wires from the
+# database in memory, so the session that writes the database never
+# extracts. Hold repair needs buffers and incremental routing, which runs
+# only with ECO_ROUTING=1.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
+set spef $::env(RESULTS_DIR)/5_eco.spef
+
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(LULO_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_eco.spef
-
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-  global spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
 
 # A swapped cell drops the parasitics of its nets, so the extracted ones are
 # read again before any figure is taken after a change.
@@ -43,7 +44,7 @@ proc summary {label} {
   return [list $setup $hold]
 }
 
-extract
+reread
 lassign [summary "before"] setup hold
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
@@ -53,35 +54,116 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 3}]
 
 # Setup: Vt swaps only, which keep every footprint and pin shape, so the
-# routing stands as it is.
-# The moves are checked afterwards: any change other than a Vt swap stops
-# the stage.
-if {$setup < 1e-12 * $setup_margin} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  # The resizer needs the incremental global router for the parasitics of
-  # the nets that it touches; without it repair_timing stopped on signal 11.
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
-  global_route -end_incremental
-  set other {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [[$inst getMaster] getName]
-    if {![dict exists $masters $name]} {
-      lappend other "$name (new)"
-    } elseif {[regsub {_ASAP7_75t_(R|L|SL)$} [dict get $masters $name] {}] ne [regsub {_ASAP7_75t_(R|L|SL)$} $now {}]} {
-      lappend other "$name ([dict get $masters $name] to $now)"
+# routing stands as it is. The swaps are made here cell by cell along the
+# failing paths. repair_timing restricted to Vt swaps stopped on signal 11
+# outside the incremental global router, and inside it the router removed
+# the wires of seven nets that the repair had not changed (runs/route_run2.rst).
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
     }
   }
-  if {[llength $other]} {
-    utl::error FLW 923 "ECO: setup repair made changes other than Vt swaps: [lrange $other 0 9]"
+  return ""
+}
+
+proc hold_tns {} {
+  return [sta::total_negative_slack_cmd min]
+}
+
+proc vt_setup_repair {margin_ps rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    reread
+    set ends [find_timing_paths -path_delay max -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $margin_ps]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set hold_before [hold_tns]
+    # The cells are gathered first: a swap invalidates the path objects.
+    set candidates {}
+    foreach end $ends {
+      # The pins run back from the endpoint through the data path to the
+      # launching register and on into its clock path, which stays as built.
+      foreach pin [[$end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          break
+        }
+        dict set candidates [$iterm getInst] 1
+      }
+    }
+    set changed {}
+    foreach inst [dict keys $candidates] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set target [faster_master [$master getName]]
+      if {$target eq ""} {
+        continue
+      }
+      set new [$db findMaster $target]
+      if {$new eq "NULL"} {
+        continue
+      }
+      dict set changed $inst $master
+      $inst swapMaster $new
+    }
+    if {[dict size $changed] == 0} {
+      break
+    }
+    reread
+    # A faster cell can take hold below where it stood; the round is then
+    # taken back and the repair ends.
+    set hold_after [hold_tns]
+    if {$hold_after < $hold_before - 1e-13} {
+      dict for {inst master} $changed {
+        $inst swapMaster $master
+      }
+      reread
+      utl::info FLW 925 [format "ECO setup round %d taken back: hold TNS would fall from %.1f to %.1f ps" \
+        $round [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
+      break
+    }
+    incr swaps [dict size $changed]
+    summary "setup round $round, [dict size $changed] Vt swaps"
   }
+  return $swaps
+}
+
+# Every net routed now keeps its wires through the stage.
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    lappend routed_nets [$net getName]
+  }
+}
+proc check_wires {} {
+  set lost {}
+  foreach name $::routed_nets {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  if {[llength $lost]} {
+    utl::error FLW 924 "ECO: [llength $lost] routed nets lost their wires: [lrange $lost 0 9]"
+  }
+  utl::info FLW 926 "ECO: all [llength $::routed_nets] routed nets keep their wires"
+}
+
+if {$setup < 1e-12 * $setup_margin} {
+  set swaps [vt_setup_repair $setup_margin 6]
   reread
-  summary "after Vt-only setup repair"
+  summary "after $swaps Vt swaps for setup"
 }
 
 # Hold needs new buffers and so new routing. On this block the incremental
@@ -144,19 +226,24 @@ if {$hold < 1e-12 * $hold_margin && !$eco_routing} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -droute_end_iter $eco_route_iterations -verbose 1
   global_connect
-  extract
-  summary "after repair"
+  # The SPEF no longer matches the new wires, and this session does not
+  # extract (it would drop the patch wires): leakage recovery is left out,
+  # and the final stage's extraction gives the timing.
+  set eco_rerouted 1
+  utl::warn FLW 927 "ECO: routing changed; leakage recovery skipped, timing comes from the final stage"
 }
 
 # Leakage recovery on the routed block: Vt only
-set ::env(VT_RECOVERY_SPEF) $spef
-set ::env(VT_RECOVERY_DOWNSIZE) 0
-set ::env(VT_RECOVERY_SETUP_MARGIN) 3.0
-set ::env(VT_RECOVERY_ROUNDS) 1
-set ::env(VT_RECOVERY_OUTPUT) none
-set ::env(VT_RECOVERY_STRICT) 0
-source $::env(LULO_FLOW_DIR)/vt_recover.tcl
-summary "after leakage recovery"
+if {![info exists eco_rerouted]} {
+  set ::env(VT_RECOVERY_SPEF) $spef
+  set ::env(VT_RECOVERY_DOWNSIZE) 0
+  set ::env(VT_RECOVERY_SETUP_MARGIN) 3.0
+  set ::env(VT_RECOVERY_ROUNDS) 1
+  set ::env(VT_RECOVERY_OUTPUT) none
+  set ::env(VT_RECOVERY_STRICT) 0
+  source $::env(LULO_FLOW_DIR)/vt_recover.tcl
+  summary "after leakage recovery"
+}
 
 # Fill
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
@@ -164,5 +251,6 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   global_connect
 }
 check_placement -verbose
+check_wires
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
