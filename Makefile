@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tc
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/vt_recover.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl
+ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl flow/check_wires.tcl
 FINAL_INPUTS = flow/final_pre.tcl
 
 # A stage reruns when the hash of its inputs, its section of flow/config.mk or
@@ -113,6 +113,9 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	rm -f $@
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	CHECK_WIRES_BEFORE=$(RESULTS)/5_2_route.odb CHECK_WIRES_AFTER=$(RESULTS)/5_route.odb \
+		openroad -no_init -no_splash -exit flow/check_wires.tcl 2>&1 | tee $(LOGS)/5_3_eco_wires.log
+	grep -q '^PASS' $(LOGS)/5_3_eco_wires.log
 	$(ORFS) do-5_route.sdc
 	touch $@
 

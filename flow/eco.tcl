@@ -139,27 +139,6 @@ proc vt_setup_repair {margin_ps rounds} {
   return $swaps
 }
 
-# Every net routed now keeps its wires through the stage.
-set routed_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    lappend routed_nets [$net getName]
-  }
-}
-proc check_wires {} {
-  set lost {}
-  foreach name $::routed_nets {
-    set net [$::block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      lappend lost $name
-    }
-  }
-  if {[llength $lost]} {
-    utl::error FLW 924 "ECO: [llength $lost] routed nets lost their wires: [lrange $lost 0 9]"
-  }
-  utl::info FLW 926 "ECO: all [llength $::routed_nets] routed nets keep their wires"
-}
-
 if {$setup < 1e-12 * $setup_margin} {
   set swaps [vt_setup_repair $setup_margin 6]
   reread
@@ -251,6 +230,5 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
   global_connect
 }
 check_placement -verbose
-check_wires
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
