@@ -77,19 +77,27 @@ proc vt_setup_repair {margin_ps rounds} {
   set swaps 0
   for {set round 1} {$round <= $rounds} {incr round} {
     reread
+    # Hold is taken before the paths are found: a later hold search
+    # invalidates the path objects (signal 11).
+    set hold_before [hold_tns]
     set ends [find_timing_paths -path_delay max -group_path_count 200 \
       -endpoint_path_count 1 -slack_max $margin_ps]
     if {[llength $ends] == 0} {
       break
     }
-    set hold_before [hold_tns]
     # The cells are gathered first: a swap invalidates the path objects.
     set candidates {}
     foreach end $ends {
       # The pins run back from the endpoint through the data path to the
       # launching register and on into its clock path, which stays as built.
       foreach pin [[$end path] pins] {
-        set iterm [sta::sta_to_db_pin $pin]
+        # Ports have no instance here (sta_to_db_pin on a port crashed).
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set mterm [lindex [split [get_property $pin full_name] /] end]
+        set iterm [$inst findITerm $mterm]
         if {$iterm eq "NULL"} {
           continue
         }
@@ -97,7 +105,10 @@ proc vt_setup_repair {margin_ps rounds} {
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
           break
         }
-        dict set candidates [$iterm getInst] 1
+        # Hold buffers stay as they are.
+        if {![string match hold* [lindex [split [$inst getName] /] end]]} {
+          dict set candidates $inst 1
+        }
       }
     }
     set changed {}
