@@ -80,7 +80,7 @@ First review
      - The 420 ps output budget was feared to cap clock insertion at about 300 ps
      - low
      - Budgets count from the mean clock arrival. Port registers stay ungated within 30 ps of the mean
-     - Open: needs the clock tree. The port paths at SS and the skew of port registers will come from the first routed run
+     - The sign-off run on the routed run of c5a7624 (``runs/route_run2.rst``): every port path meets its budget at SS with the tree's insertion of about 416 ps (setup +4.35 ps over all paths). Open: the port registers' offset from the mean, 70.2 ps at SS (sign-off item ``clocks``, port_skew) and +69.4 ps in ``scripts/clock_report``, against 30 ps
 
 Second review
 -------------

@@ -135,3 +135,12 @@ Area is standard cells without taps plus macros, in um2.
      - 0 after the seventh iteration
      - 15,626 (cells and macros, global route)
      - :doc:`route_run2`
+   * - Same, ECO of commit ea3513a, final stage and sign-off
+     - GDS, sign-off run
+     - +4.35 (sign-off, SS)
+     - 0
+     - -13.1 (sign-off, SS, scan input)
+     - 0 (global route)
+     - 0 (sign-off routing rules and deck)
+     - 8,023.2 cells (sign-off)
+     - :doc:`route_run2`

@@ -12,46 +12,51 @@ and the mask memory in the south west.
 
 ![Placed layout](runs/place_small.png)
 
-**Status: not signed off.** RTL, bench, constraints and the flow to GDS are
-in place; the bench, coverage (100% of lines, 99.6% of branches) and mutant
-checks pass. The run of commit c5a7624 (routing limit of 839e28e) has been
-routed with no violation left after detailed routing, and its ECO stage
-(ECO script of commit 67309ae, Vt swaps only) closed setup on the
-extracted block at +7.2 ps and left two hold misses on scan inputs
-(`runs/route_run2.rst`). The final stage, GDS and the full sign-off run on it
-have not been run yet. Open besides: the clock tree's SRAM and port-register
-offsets and the clock slew at one gated branch (`runs/clock_tree.rst`), and
-the routing time. Every open item stands in `signoff/pending` with its
-figure.
+**Status: not signed off.** The run of commit c5a7624 (routing limit of
+839e28e, ECO stage of ea3513a) is routed to GDS and went through the full
+sign-off run in both modes at SS, TT and FF (`runs/route_run2.rst`,
+`runs/signoff.csv`). Routing, the kit's deck, LVS by tracing, equivalence,
+gate-level simulation, crossings, IR drop, power, bench, coverage and
+mutants pass on it. Open, each in `signoff/pending` with its figure: two
+hold misses on scan inputs (-13.1 ps at SS, -5.0 ps at FF), the port
+registers' offset from the mean clock arrival (70.2 ps at SS) and the clock
+slew at one gated branch (69.3 ps at TT), and 59 pins over the slew limit at
+SS (worst 358 ps against 320). The flow has since changed the clock branches,
+the slew repair and the M5 strap pitch to answer these; that run is not yet
+through sign-off.
 
 RTL freeze is proposed at commit 643cd2e, the last that changed `rtl/` and
 `sim/`: the runs since then called for no RTL change. The outline that 54%
 utilization at 1.4:1 gives is a core of 195.426 x 139.59 um (27,279.5 um2)
 in a die of 199.746 x 143.91 um (28,745.4 um2), set in `flow/config.mk` and
-used by `flow/floorplan.tcl`.
+written into `flow/floorplan.tcl`, which stops the floorplan on any other
+outline (FLW-0912).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core clock at SS, func | 943 ps, WNS at least 0 | +7.2 ps extracted after the ECO (flow extraction, flow constraints); -4.4 ps before it | run of c5a7624, `runs/route_run2.rst` |
-| Hold at SS and FF | at least 0 | -13.2 ps at SS on one scan input (shift paths; flow constraints with `scan_en` free), left open by the ECO | run of c5a7624, `runs/route_run2.rst` |
+| Setup, core clock, both modes | 943 ps at SS, WNS at least 0 | +4.35 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Hold at SS, TT and FF, both modes | at least 0 | -13.1 ps at SS, -5.0 ps at FF; 2 endpoints, both on scan inputs | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Cycles per changed tile | at most 18,000 | 17,669 | bench `+test=workload` |
 | First tile latency, 4 x 2 tiles | at most 32 (columns + 2) + 484 + 18,000 + 40 = 18,716 | 18,373 | bench `+test=workload` |
 | Utilization after the scan swap | 54% | 53.9% at the floorplan, 54.0% placed | `scripts/check_floorplan` on the placed database |
 | Aspect ratio | 1.4:1 | 1.400:1 (195.4 x 139.6 um core) | `scripts/check_floorplan` |
-| SLVT share | at most 32% | 4.0% after the tree stage | run of c5a7624, `runs/clock_tree.rst` |
-| RVT share | at least 30% | 78.0% after the tree stage | run of c5a7624 |
-| TT leakage of the standard cells | as low as timing allows | 52.4 uW after recovery, from 297.0 | run of c5a7624 |
-| Static IR drop | at most 3% per rail | 1.83% VDD, 1.75% VSS (flow estimate, placed) | `runs/power_grid.rst` |
-| Macro clock offset | about 40 ps before the registers (20 to 60) | 35 ps before on average at SS, two SRAMs 11 and 16 ps before (placement parasitics) | run of c5a7624, `scripts/clock_report` |
-| Port registers to mean arrival | within 30 ps | worst +102.6 ps at SS, mean +26.3 (placement parasitics) | run of c5a7624, `scripts/clock_report` |
-| Clock slew at TT | at most 60 ps | 87.5 ps at 13 registers of one gated branch | run of c5a7624, `scripts/clock_report` |
-| Detailed routing | no violation | 0 after the seventh iteration | run of c5a7624, `runs/route_run2.rst` |
-| M7 bands | empty of block shapes | empty at global route (0.49% of M7 used outside them) | run of c5a7624 |
-| Bench, coverage, mutants | pass; 90% lines and branches | pass; 100% lines, 99.6% branches; one control mutant survives | `signoff run --only bench,coverage,mutants` |
-| Early sign-off on the placed database | pass | SIGNOFF PARTIAL, every check run passes | `signoff run --early` |
-| Crossings | pass | pass on the placed database | `signoff run --only crossings` |
+| SLVT share | at most 32% | 1.7% | run of c5a7624, `scripts/vt_mix` on the final database |
+| RVT share | at least 30% | 81.7% | run of c5a7624, `scripts/vt_mix` |
+| TT leakage of the standard cells | as low as timing allows | 23.7 uW (297 uW before recovery after the tree) | run of c5a7624, `scripts/vt_mix` |
+| Static IR drop | at most 3% per rail | 0.90% VDD, 0.99% VSS | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Power on the workload, TT | reported | 79.65 mW, 60.1 mW of it in the SRAMs' Liberty figures | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Macro clock offset | about 40 ps before the registers (20 to 60) | 28.5 ps before on average at SS, in1_hi 5.4 and in1_lo 10.5 ps before | run of c5a7624, `scripts/clock_report` with the SPEF |
+| Port registers to mean arrival | within 30 ps | +69.4 ps at SS (own report); sign-off's port skew 70.2 ps against its 47.2 | run of c5a7624, `scripts/clock_report`, sign-off |
+| Register skew and insertion | reported | 117.0 ps skew, 416.1 ps mean insertion at SS | run of c5a7624, `scripts/clock_report` |
+| Clock slew at TT | at most 60 ps | 69.3 ps at 4 pins of one gated branch | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Data slew | at most 320 ps | 59 pins over at SS, worst 358.3 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Routing, DRC, LVS | no violation; no error class beyond a stock block's | pass (deck on 60 of 300 windows) | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| M7 bands | empty of block shapes | empty | run of c5a7624, `scripts/m7_bands` on the final database |
+| Scan | 8 chains, shift through every chain | pass on the final netlist | run of c5a7624, `scripts/scan_shift_sim` |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass; 100% lines, 99.6% branches; one control mutant survives | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Crossings, equivalence, gate-level simulation | pass | pass | run of c5a7624, sign-off, `runs/route_run2.rst` |
 
 Each row names the run it comes from. Figures before extraction are
 estimates, and the SRAMs have only typical timing views, so their derated
@@ -112,14 +117,14 @@ command and the project's own checks.
 - The stream valid and ready outputs pass through the core reset's fan-out
   on their way out, which makes them among the worst paths. A copy of the
   reset synchronizer's last stage at each port would shorten them.
-- The clock tree's register skew is about 237 ps at SS: the tree builder
-  balances the gated branches coarsely. It costs about 4,600 hold buffers
-  after the tree.
-- The own clock branches of commit c5a7624 left two port-register branches
-  about 90 ps late and two SRAMs less than 20 ps early, and one gated branch
-  breaks the clock slew limit. A steadier version and a slew repair are
-  tried on a separate branch of the flow (`runs/clock_tree.rst`) and are not
-  in the committed flow yet.
+- The clock tree's register skew is 117 ps at SS once extracted (237 ps on
+  placement parasitics): the tree builder balances the gated branches
+  coarsely. It costs about 4,600 hold buffers after the tree.
+- The own clock branches of commit c5a7624 left port-register branches up
+  to 70 ps late and two SRAMs 5 and 10 ps early at SS, and one gated branch
+  breaks the clock slew limit. The flow has a steadier version and a slew
+  repair since (`runs/clock_tree.rst`); their routed result is not yet
+  signed off.
 - Detailed routing takes about two hours on 12 threads, most of it in the
   first three iterations on M2 and M3. The supply via stacks under the
   2.7 um M5 straps are the suspected cause (`runs/route_trial.rst`).
@@ -129,7 +134,14 @@ command and the project's own checks.
   judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
   check.
 - On the routed block, `repair_timing` restricted to Vt swaps stopped on
-  signal 11 unless the incremental global router was running, and an
-  incremental detailed route for four hold buffers started from 556,714
-  violations. The ECO stage therefore repairs setup by Vt swaps only and
-  leaves hold misses open unless `ECO_ROUTING=1` (`runs/route_run2.rst`).
+  signal 11 unless the incremental global router was running, and inside it
+  the router removed the wires of seven untouched nets. The ECO stage
+  therefore makes its own Vt swaps for setup. `detailed_route` on the routed
+  database, started in a new session, assigns tracks for every net again:
+  for four hold buffers it reached 556,714 violations at 30% of its first
+  iteration, and with no change at all it stopped at 20% on a pin without
+  access point (DRT-1231). Hold misses are therefore left open unless
+  `ECO_ROUTING=1` (`runs/route_run2.rst`).
+- `extract_parasitics` drops the router's patch wires from the database in
+  memory; a database written after it breaks minimum-area and enclosure
+  rules by the thousand. The ECO stage extracts in a session of its own.
