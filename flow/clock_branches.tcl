@@ -364,7 +364,7 @@ proc clock_branches::final_master {kind vt} {
     return [regsub {_ASAP7_75t_R$} $base "_ASAP7_75t_$vt"]
 }
 
-proc clock_branches::set_stages {branch count} {
+proc clock_branches::set_stages {branch count {new_tap ""}} {
     variable chains
     variable delay_buffer
     set block [ord::get_db_block]
@@ -377,6 +377,13 @@ proc clock_branches::set_stages {branch count} {
     } else {
         set tap [$input getNet]
     }
+    if {$new_tap ne ""} {
+        set tap $new_tap
+    }
+    # At least one stage, so that the tap net carries only a short stub
+    if {$count < 1} {
+        set count 1
+    }
     # Take the chain apart
     $input disconnect
     foreach stage $chain {
@@ -386,14 +393,23 @@ proc clock_branches::set_stages {branch count} {
             odb::dbNet_destroy $net
         }
     }
-    # Build it again
+    # Build it again: the first stage next to the tap's driver, the others
+    # spread evenly towards the branch buffer
     lassign [$final getLocation] x y
+    set driver [net_driver $tap]
+    if {$driver ne ""} {
+        lassign [[$driver getInst] getLocation] tx ty
+    } else {
+        set tx $x
+        set ty $y
+    }
     set master [[ord::get_db] findMaster $delay_buffer]
     set chain {}
     set previous $tap
     for {set index 0} {$index < $count} {incr index} {
         set stage [odb::dbInst_create $block $master clkbranch_${branch}_delay$index]
-        $stage setLocation $x $y
+        set fraction [expr {double($index) / $count}]
+        $stage setLocation [expr {int($tx + $fraction * ($x - $tx))}] [expr {int($ty + $fraction * ($y - $ty))}]
         $stage setPlacementStatus PLACED
         set net [odb::dbNet_create $block clkbranch_${branch}_delay${index}_net]
         $net setSigType CLOCK
@@ -441,6 +457,7 @@ proc clock_branches::attach {} {
     set vts {SL L R}
     set vt_index [dict create]
     set history [dict create]
+    set best [dict create]
     set stage_delay [dict create]
 
     # First taps: early enough for the guessed branch delay
@@ -475,6 +492,7 @@ proc clock_branches::attach {} {
         [$buffer findITerm Y] connect $branch_net
         [$buffer findITerm A] connect $net
         dict set chains $branch {}
+        set_stages $branch 1
     }
     global_connect
 
@@ -509,7 +527,11 @@ proc clock_branches::attach {} {
             if {abs($error) > abs($worst)} {
                 set worst $error
             }
-            if {abs($error) <= $tolerance_ps} {
+            # Best configuration seen so far, to fall back on at the end
+            if {![dict exists $best $branch] || abs($error) < [lindex [dict get $best $branch] 0]} {
+                dict set best $branch [list [expr {abs($error)}] [[tap_of $branch] getName] $stages $vt]
+            }
+            if {abs($error) <= $tolerance_ps || $round == $rounds} {
                 continue
             }
             # The stage delay is learned per branch from its last change
@@ -535,11 +557,11 @@ proc clock_branches::attach {} {
                 # Early by a stage or more
                 set add [expr {min($most, int(round(-$error / $step)))}]
                 set_stages $branch [expr {$stages + $add}]
-            } elseif {$error > 0.6 * $step && $stages > 0} {
-                set remove [expr {min($stages, $most, int(round($error / $step)))}]
+            } elseif {$error > 0.6 * $step && $stages > 1} {
+                set remove [expr {min($stages - 1, $most, int(round($error / $step)))}]
                 set_stages $branch [expr {$stages - $remove}]
             } elseif {$error > 0.6 * $step} {
-                # Late with no stage to take out: an earlier tap, then stages
+                # Late with one stage left: an earlier tap
                 set first_arrival [pin_arrival [first_input $branch]]
                 lassign [branch_site $kind $names] x y
                 set old [tap_of $branch]
@@ -549,9 +571,7 @@ proc clock_branches::attach {} {
                 }
                 dict incr used [$old getName] -1
                 dict incr used [$net getName]
-                set input [$final findITerm A]
-                $input disconnect
-                $input connect $net
+                set_stages $branch $stages $net
             } elseif {$error > 0 && $vt > 0} {
                 dict set vt_index $branch [expr {$vt - 1}]
                 $final swapMaster [[ord::get_db] findMaster [final_master $kind [lindex $vts [expr {$vt - 1}]]]]
@@ -563,7 +583,7 @@ proc clock_branches::attach {} {
                 set_stages $branch [expr {$stages + 1}]
                 dict set vt_index $branch 0
                 $final swapMaster [[ord::get_db] findMaster [final_master $kind [lindex $vts 0]]]
-            } elseif {$stages > 0} {
+            } elseif {$stages > 1} {
                 # Fastest Vt already: one stage less with the slowest Vt
                 set_stages $branch [expr {$stages - 1}]
                 dict set vt_index $branch 2
@@ -580,6 +600,29 @@ proc clock_branches::attach {} {
             break
         }
     }
+
+    # Each branch goes back to the best configuration it had, where it now
+    # does worse by more than the tolerance.
+    detailed_placement
+    estimate_parasitics -placement
+    set mean [register_mean]
+    set restored 0
+    dict for {branch entry} $branches {
+        set kind [lindex $entry 0]
+        set names [lrange $entry 1 end]
+        set target [expr {$kind eq "macro" ? $mean - $macro_early_ps : $mean}]
+        set error [expr {[branch_arrival $names] - $target}]
+        lassign [dict get $best $branch] best_error tap_name stages vt
+        if {abs($error) <= max($tolerance_ps, $best_error + 3.0)} {
+            continue
+        }
+        set_stages $branch $stages [$block findNet $tap_name]
+        dict set vt_index $branch $vt
+        [$block findInst clkbranch_$branch] swapMaster [[ord::get_db] findMaster [final_master $kind [lindex $vts $vt]]]
+        incr restored
+    }
+    global_connect
+    utl::info FLW 908 "Clock branches: $restored branches set back to their best configuration"
 }
 
 proc clock_branches::report {} {
@@ -601,4 +644,77 @@ proc clock_branches::report {} {
         utl::info FLW 907 [format "Clock branch %s (%s, %d pins): %.1f to %.1f ps against a target of %.1f ps" \
             $branch $kind [llength $names] $low $high $target]
     }
+}
+
+# Clock buffers whose sinks see a slow edge are moved to the middle of their
+# sinks. The tree builder places some leaf buffers of gated branches far from
+# their registers (one 47 um below a row of registers 50 um long), and the
+# wire then sets a slew of 90 ps at SS against 60 at TT.
+proc clock_branches::repair_slew {limit_ps} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set drivers [dict create]
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set slew [get_property $pin slew_max_rise]
+            if {$slew eq "" || $slew <= $limit_ps} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {$driver eq ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            if {![string match BUF* [get_property $cell ref_name]]} {
+                continue
+            }
+            dict set drivers [get_full_name $cell] 1
+        }
+    }
+    set moved 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {/ \\/} $name]]
+        }
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} {
+            continue
+        }
+        # Median of the sinks, which bounds the longest branch of the net
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set left 0
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set slew [get_property $pin slew_max_rise]
+            if {$slew ne "" && $slew > $limit_ps} {
+                incr left
+            }
+        }
+    }
+    utl::info FLW 909 "Clock slew: $moved clock buffers moved to their sinks, $left register clock pins still above $limit_ps ps at the slow corner"
 }

@@ -6,6 +6,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(LULO_FLOW_SDC)
 
+# Leaf buffers whose registers see a slow clock edge move to their sinks
+# before the branches are measured against the register mean.
+clock_branches::repair_slew 50.0
+
 # SRAM clock pins about 40 ps ahead of the register mean, stream port
 # registers at it, each group on a buffer of its own
 clock_branches::attach

@@ -32,10 +32,14 @@ set m9_offset [expr {$free_centre - $core_left - $pair_spacing / 2 - $m9_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps stand at half the stock pitch. At 5.4 um the placed design
-# dropped 3.4% on VDD around the requantizer at the slow corner, and 2.7 um
-# took a third off that.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 straps stand at three quarters of the stock pitch. At 5.4 um the placed
+# design dropped 3.4% on VDD around the requantizer at the slow corner, and
+# 2.7 um took that to 1.83%. Each strap crossing an M2 rail carries a via
+# stack through M3 and M4, and at 2.7 um these stacks stood in every
+# 1.35 um of each row while detailed routing spent 39 to 52 minutes an
+# iteration on M2 and M3 spacing. 4.05 um keeps two thirds of the stacks,
+# for an expected drop of about 2.5%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.05 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $pair_spacing \
   -pitch $band_period -offset $m7_offset
