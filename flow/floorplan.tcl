@@ -8,6 +8,30 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
+# Frozen outline
+# 54% utilization at 1.4:1 gives a core of 195.426 x 139.59 um (27,279.5 um2)
+# on whole sites (0.054 um) and rows (0.27 um), and the die adds 2.16 um on
+# each side: 199.746 x 143.91 um (28,745.4 um2). flow/config.mk hands the
+# same outline to the flow as DIE_AREA and CORE_AREA; the floorplan stops
+# here if the two differ.
+set frozen_core {195.426 139.59}
+set frozen_die {199.746 143.91}
+set die [$block getDieArea]
+set actual_core [list [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}]]
+set actual_die [list [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+foreach what {core die} {
+  set frozen [set frozen_$what]
+  set actual [set actual_$what]
+  foreach f $frozen a $actual {
+    if {abs($f - $a) > 0.0005} {
+      utl::error FLW 912 [format "The %s is %.3f x %.3f um, not the frozen %.3f x %.3f um." $what {*}$actual {*}$frozen]
+    }
+  }
+}
+utl::info FLW 913 [format "Outline: core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um (%.1f um2)" \
+  {*}$actual_core [expr {[lindex $actual_core 0] * [lindex $actual_core 1]}] \
+  {*}$actual_die [expr {[lindex $actual_die 0] * [lindex $actual_die 1]}]]
+
 proc macro_instance {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

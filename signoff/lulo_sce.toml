@@ -95,3 +95,13 @@ reason = "APB reset pin, synchronized for assertion and release"
 what = "constant_output"
 names = ["res_tdata[7]", "res_tdata[15]", "res_tdata[23]", "res_tdata[31]", "res_tdata[39]", "res_tdata[47]", "res_tdata[55]", "res_tdata[63]"]
 reason = "each channel's sign bit: requantized outputs lie between 0 and 127, so bit 7 of every byte is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[23]", "desc_data[31]"]
+reason = "reserved descriptor bits: Lulo-SCE interface, section Ports, gives the tile index in [12:0], the row in [22:16] and the column in [30:24], and all other bits 0"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB accesses are whole 32-bit words, and Lulo-SCE interface, section Register map, ignores paddr[1:0]"
