@@ -73,6 +73,11 @@ export MAX_ROUTING_LAYER = M7
 # further one without change. Detailed routing stops after eight; what is
 # left goes to the ECO stage's routing and, failing that, to the DRC list.
 export DETAILED_ROUTE_END_ITERATION = 8
+# The repair after global routing fixes slew to 15% under the limit: on the
+# routed run of c5a7624, 59 pins came out over the 320 ps limit at SS once
+# extracted, by up to 12% (a fan-out net in the sequencer) and by 1 to 2%
+# for the register file's write-data fan-out.
+export SLEW_MARGIN = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl
