@@ -83,3 +83,59 @@ constraints, ``scan_en`` free)::
 No setup repair was needed; the hold misses are left open by the ECO stage
 (no routing ECO). The run of c5a7624 had -4.4 ps of setup and -13.2 ps of
 hold at the same point.
+
+After leakage recovery: RVT 80.9%, LVT 17.4%, SLVT 1.7%, TT leakage of the
+standard cells 34.8 uW in the flow's figure, 23.5 uW in ``scripts/vt_mix``;
+all 62,636 routed nets kept their wires.
+
+Sign-off run
+------------
+
+``make signoff`` (``signoff run signoff/lulo_sce.toml -j 14`` and the
+project's own checks) in the same clone, at 2970765. The lock is not
+compared there (N/A: the clone has no lock beside it); the run in the
+project's own checkout compares it. Excerpt::
+
+   SIGNOFF FAIL lulo_sce (not signed off): 25 passed; failed: clocks; open: slack, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: ... cell_area_um2=7921 wire_length_um=2.9256e+05 power_mw=79.618 period_ns=0.943
+   setup_slack_ns=0.003463 hold_slack_ns=-0.000643 ...
+   FAIL  clocks  16 of 17 items passed: nothing fails under the pending row lulo_sce:clocks: remove the row
+
+Every clocks item passes now: port skew and clock slew included. Open:
+
+- slack: hold -0.64 ps at FF, one endpoint in each mode
+  (``compute/result_port/out_entry[44]`` QN to
+  ``compute/result_port/entry[2].content[42]`` SI); setup +3.46 ps.
+- electrical: 4 pins over the 320 ps slew limit at SS, worst 368.6 ps at
+  ``compute/sequencer/_1362_/B`` (59 on the run of c5a7624).
+
+Own checks: scan shift, four-state RTL and netlist, floorplan, Vt mix and M7
+bands pass; the clock report fails on one SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register insertion (mean), skew
+     - SRAMs before the register mean (mean; latest)
+     - Port registers to the mean (worst)
+     - Register clock slew (max)
+   * - SS
+     - 411.8 ps, 72.3 ps
+     - 36.4 ps; in0_lo 0.4 ps
+     - -25.8 ps
+     - 52.8 ps
+   * - FF
+     - 225.9 ps, 78.3 ps
+     - 37.2 ps; each within 20 to 60
+     - -26.0 ps
+     - 48.3 ps
+   * - TT
+     - 293.6 ps, 76.5 ps
+     - 37.5 ps; each within 20 to 60
+     - -25.6 ps
+     - 49.0 ps
+
+.. image:: route_run3.png
+   :alt: Routed layout of the clean-checkout run, supplies hidden

@@ -144,3 +144,12 @@ Area is standard cells without taps plus macros, in um2.
      - 0 (sign-off routing rules and deck)
      - 8,023.2 cells (sign-off)
      - :doc:`route_run2`
+   * - Clean checkout of 2970765 (branches v3, M5 at 4.05 um, slew margin 15%)
+     - detailed route, ECO
+     - +3.4 (extracted, flow constraints)
+     - 0
+     - -0.6 (extracted, flow constraints)
+     - 0 (global route)
+     - 0 after the seventh iteration
+     - 15,524 (cells and macros, global route)
+     - :doc:`route_run3`

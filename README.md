@@ -12,18 +12,16 @@ and the mask memory in the south west.
 
 ![Placed layout](runs/place_small.png)
 
-**Status: not signed off.** The run of commit c5a7624 (routing limit of
-839e28e, ECO stage of ea3513a) is routed to GDS and went through the full
-sign-off run in both modes at SS, TT and FF (`runs/route_run2.rst`,
-`runs/signoff.csv`). Routing, the kit's deck, LVS by tracing, equivalence,
-gate-level simulation, crossings, IR drop, power, bench, coverage and
-mutants pass on it. Open, each in `signoff/pending` with its figure: two
-hold misses on scan inputs (-13.1 ps at SS, -5.0 ps at FF), the port
-registers' offset from the mean clock arrival (70.2 ps at SS) and the clock
-slew at one gated branch (69.3 ps at TT), and 59 pins over the slew limit at
-SS (worst 358 ps against 320). The flow has since changed the clock branches,
-the slew repair and the M5 strap pitch to answer these; that run is not yet
-through sign-off.
+**Status: not signed off.** `make signoff` rebuilt the block from a clean
+checkout of commit 2970765 to GDS and ran the full sign-off in both modes at
+SS, TT and FF (`runs/route_run3.rst`): 25 checks pass, among them routing,
+the kit's deck, LVS by tracing, equivalence, gate-level simulation,
+crossings, clocks (port skew and clock slew), IR drop and power. Open, each
+in `signoff/pending` with its figure: one hold miss of 0.64 ps at FF on a
+scan input, 4 pins over the data slew limit at SS (worst 368.6 ps against
+320), and one SRAM clocked only 0.4 ps before the register mean at SS in the
+own clock report. The earlier run of c5a7624 and the ECO faults that its
+sign-off found are in `runs/route_run2.rst`.
 
 RTL freeze is proposed at commit 643cd2e, the last that changed `rtl/` and
 `sim/`: the runs since then called for no RTL change. The outline that 54%
@@ -36,8 +34,10 @@ outline (FLW-0912).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, core clock, both modes | 943 ps at SS, WNS at least 0 | +4.35 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
-| Hold at SS, TT and FF, both modes | at least 0 | -13.1 ps at SS, -5.0 ps at FF; 2 endpoints, both on scan inputs | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Setup, core clock, both modes | 943 ps at SS, WNS at least 0 | +3.46 ps | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst` |
+| Setup, run of c5a7624 | same | +4.35 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Hold at SS, TT and FF, both modes | at least 0 | -0.64 ps at FF, 1 endpoint (scan input) | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst` |
+| Hold, run of c5a7624 | same | -13.1 ps at SS, -5.0 ps at FF; 2 endpoints, both on scan inputs | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Cycles per changed tile | at most 18,000 | 17,669 | bench `+test=workload` |
 | First tile latency, 4 x 2 tiles | at most 32 (columns + 2) + 484 + 18,000 + 40 = 18,716 | 18,373 | bench `+test=workload` |
 | Utilization after the scan swap | 54% | 53.9% at the floorplan, 54.0% placed | `scripts/check_floorplan` on the placed database |
@@ -47,11 +47,16 @@ outline (FLW-0912).
 | TT leakage of the standard cells | as low as timing allows | 23.7 uW (297 uW before recovery after the tree) | run of c5a7624, `scripts/vt_mix` |
 | Static IR drop | at most 3% per rail | 0.90% VDD, 0.99% VSS | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Power on the workload, TT | reported | 79.65 mW, 60.1 mW of it in the SRAMs' Liberty figures | run of c5a7624, sign-off, `runs/route_run2.rst` |
-| Macro clock offset | about 40 ps before the registers (20 to 60) | 28.5 ps before on average at SS, in1_hi 5.4 and in1_lo 10.5 ps before | run of c5a7624, `scripts/clock_report` with the SPEF |
-| Port registers to mean arrival | within 30 ps | +69.4 ps at SS (own report); sign-off's port skew 70.2 ps against its 47.2 | run of c5a7624, `scripts/clock_report`, sign-off |
-| Register skew and insertion | reported | 117.0 ps skew, 416.1 ps mean insertion at SS | run of c5a7624, `scripts/clock_report` |
-| Clock slew at TT | at most 60 ps | 69.3 ps at 4 pins of one gated branch | run of c5a7624, sign-off, `runs/route_run2.rst` |
-| Data slew | at most 320 ps | 59 pins over at SS, worst 358.3 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Macro clock offset | about 40 ps before the registers (20 to 60) | 36.4 ps on average at SS, in0_lo 0.4 ps; all within at FF and TT | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst`, `scripts/clock_report` |
+| Macro clock offset, run of c5a7624 | same | 28.5 ps before on average at SS, in1_hi 5.4 and in1_lo 10.5 ps before | run of c5a7624, `scripts/clock_report` with the SPEF |
+| Port registers to mean arrival | within 30 ps | -25.8 ps at SS; sign-off port skew passes | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst` |
+| Port registers, run of c5a7624 | within 30 ps | +69.4 ps at SS (own report); sign-off's port skew 70.2 ps against its 47.2 | run of c5a7624, `scripts/clock_report`, sign-off |
+| Register skew and insertion | reported | 72.3 ps skew, 411.8 ps mean insertion at SS | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst`, `scripts/clock_report` |
+| Register skew, run of c5a7624 | reported | 117.0 ps skew, 416.1 ps mean insertion at SS | run of c5a7624, `scripts/clock_report` |
+| Clock slew at TT | at most 60 ps | 49.0 ps; sign-off passes | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst` |
+| Clock slew, run of c5a7624 | at most 60 ps | 69.3 ps at 4 pins of one gated branch | run of c5a7624, sign-off, `runs/route_run2.rst` |
+| Data slew | at most 320 ps | 4 pins over at SS, worst 368.6 ps | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst` |
+| Data slew, run of c5a7624 | at most 320 ps | 59 pins over at SS, worst 358.3 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Routing, DRC, LVS | no violation; no error class beyond a stock block's | pass (deck on 60 of 300 windows) | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | M7 bands | empty of block shapes | empty | run of c5a7624, `scripts/m7_bands` on the final database |
 | Scan | 8 chains, shift through every chain | pass on the final netlist | run of c5a7624, `scripts/scan_shift_sim` |
@@ -122,12 +127,12 @@ command and the project's own checks.
   coarsely. It costs about 4,600 hold buffers after the tree.
 - The own clock branches of commit c5a7624 left port-register branches up
   to 70 ps late and two SRAMs 5 and 10 ps early at SS, and one gated branch
-  breaks the clock slew limit. The flow has a steadier version and a slew
-  repair since (`runs/clock_tree.rst`); their routed result is not yet
-  signed off.
-- Detailed routing takes about two hours on 12 threads, most of it in the
-  first three iterations on M2 and M3. The supply via stacks under the
-  2.7 um M5 straps are the suspected cause (`runs/route_trial.rst`).
+  breaks the clock slew limit. The flow's steadier version and slew repair
+  pass sign-off's clock checks on the clean-checkout run of 2970765
+  (register skew 72 ps at SS), where one SRAM is still only 0.4 ps early.
+- Detailed routing takes 96 minutes on 10 threads with M5 straps at
+  4.05 um (1 hour 55 minutes on 12 threads at 2.7 um), most of it in the
+  first three iterations on M2 and M3 (`runs/route_run3.rst`).
 - The fast and slow RVT libraries disagree on some XOR, XNOR and half-adder
   arcs (STA-1111), so fast-corner figures on those cells are unchecked.
 - The four-state check treats `res_tuser` as payload of the result stream,
