@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Inputs by stage
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/lulo_sce_flow.sdc
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
+FLOORPLAN_INPUTS = flow/slow_liberty.py flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/vt_recover.tcl
 ROUTE_INPUTS =
@@ -67,6 +67,14 @@ $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,Final report)
 
+# Run-time copy of the slow RVT SIMPLE library for two-corner sessions
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBRARY := $(FLOW_WORK)/lib/asap7sc7p5t_SIMPLE_RVT_SS_flow.lib
+$(SLOW_LIBRARY): flow/slow_liberty.py
+	mkdir -p $(dir $@)
+	python3 flow/slow_liberty.py $(KIT_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+		$(KIT_NLDM)/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz $@
+
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	rm -f $@
@@ -79,24 +87,24 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 # turns the crossing bounds into a 943 ps bound and a hold false path on every
 # path from clk and pclk. The committed constraints replace that copy before
 # any later stage reads it.
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-2_1_floorplan
 	cp constraints/lulo_sce_flow.sdc $(RESULTS)/2_1_floorplan.sdc
 	$(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	touch $@
 
-$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+$(STAMPS)/global_place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
-$(STAMPS)/place.done: $(STAMPS)/global_place.done
+$(STAMPS)/place.done: $(STAMPS)/global_place.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-cts
 	touch $@
@@ -104,12 +112,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 # Detailed routing ends at 5_2_route.odb. The ECO stage repairs what timing
 # the extracted block still misses, recovers leakage by Vt swaps, fills, and
 # writes 5_route.odb, which the final stage reads.
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-5_1_grt do-5_2_route
 	touch $@
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done | $(SLOW_LIBRARY)
 	rm -f $@
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
@@ -119,7 +127,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ORFS) do-5_route.sdc
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -145,7 +153,7 @@ handoff: $(STAMPS)/final.done
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/lulo_sce.gds
 	HANDOFF_VIEW=layout HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_layout
 	HANDOFF_VIEW=sdc HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_sdc
-	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
+	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow LULO_KIT_SLOW_LIBRARY=1
 	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
 	scripts/vt_mix $(RESULTS)/6_final.odb > $(HANDOFF_DIR)/lulo_sce_vt.txt
 

@@ -26,7 +26,17 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # that hold is repaired at the fast corner.
 export CORNER = WC
 export CORNERS = slow fast
+# Two-corner sessions read the slow RVT SIMPLE library from a run-time copy
+# (flow/slow_liberty.py) that carries the fast library's unconditional XOR2
+# and XNOR2 arcs, which OpenSTA otherwise cannot map to the fast corner. The
+# hand-off's slow model is written from the kit's own file.
+SLOW_SIMPLE_RVT = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+export SLOW_SIMPLE_RVT_COPY = $(WORK_HOME)/lib/asap7sc7p5t_SIMPLE_RVT_SS_flow.lib
+ifeq ($(LULO_KIT_SLOW_LIBRARY),1)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+else
+export SLOW_LIB_FILES = $(filter-out $(SLOW_SIMPLE_RVT),$(WC_NLDM_LIB_FILES)) $(SLOW_SIMPLE_RVT_COPY) $(ADDITIONAL_LIBS)
+endif
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Synthesis
@@ -63,7 +73,10 @@ export LULO_FLOW_DIR = $(PROJECT_DIR)/flow
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps. On the routed run of 2970765 the worst hold
+# endpoints lost up to 19 ps between the global-route estimate and
+# extraction at FF (median 0.9 ps over 2,564 endpoints under 20 ps).
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

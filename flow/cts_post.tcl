@@ -20,6 +20,13 @@ clock_branches::report
 read_sdc $::env(LULO_FLOW_SDC)
 estimate_parasitics -placement
 
+# Long nets
+# Two 90 um nets from x1 gates in the sequencer read 266 and 271 ps of slew at
+# global route and 369 and 344 ps once extracted (run of 2970765), more than
+# the slew margin allows for. Wires are cut at 70 um before routing.
+repair_design -max_wire_length 70
+estimate_parasitics -placement
+
 repair_timing_helper
 
 detailed_placement

@@ -76,3 +76,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 18000
+
+# Outline fixed at RTL freeze: 54% utilization at 1.4:1 gives a core of
+# 195.426 x 139.59 um in a die of 199.746 x 143.91 um (28,745.4 um2)
+
+[[goal]]
+figure = "die_area_um2"
+max = 28746
