@@ -76,7 +76,7 @@ $(SLOW_LIBRARY): flow/slow_liberty.py
 		$(KIT_NLDM)/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz $@
 
 # Stages
-$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
