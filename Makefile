@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = flow/slow_liberty.py flow/floorplan.tcl flow/pins.tcl flow/ta
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/vt_recover.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl flow/check_wires.tcl
+ECO_INPUTS = flow/eco.tcl flow/clock_retune.tcl flow/vt_recover.tcl flow/check_wires.tcl
 FINAL_INPUTS = flow/final_pre.tcl
 
 # A stage reruns when the hash of its inputs, its section of flow/config.mk or

@@ -2,7 +2,8 @@
 #
 # Runs in two sessions. With ECO_STEP=extract the first extracts the
 # detailed-routed block and writes its SPEF, and nothing else. The second
-# reads the block and that SPEF, repairs what is left of setup at the slow
+# reads the block and that SPEF, moves SRAM clock branches back into their
+# window, repairs what is left of setup at the slow
 # and fast corners by Vt swaps, which keep every pin shape and need no new
 # routing, recovers leakage by Vt swaps, places fill and writes the flow's
 # 5_route.odb. extract_parasitics drops the router's patch wires from the
@@ -46,6 +47,11 @@ proc summary {label} {
 
 reread
 lassign [summary "before"] setup hold
+
+# SRAM clock branches
+source $::env(LULO_FLOW_DIR)/clock_retune.tcl
+clock_retune::run reread
+lassign [summary "after the SRAM clock branches"] setup hold
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
