@@ -250,6 +250,7 @@ module lulo_sce_tb;
     int desc_stall_percent = 0;
     logic desc_hold = 1'b0;
     logic long_stalls = 1'b0;
+    logic res_hold_last = 1'b0;
 
     function automatic int frame_word(input int frame, input int word);
         return int'(frame_words[frame * FRAME_WORDS + word]);
@@ -539,6 +540,7 @@ module lulo_sce_tb;
                 ready = 1'b0;
             end
             if (res_stall_percent > 0 && int'(res_random % 100) < res_stall_percent) ready = 1'b0;
+            if (res_hold_last && result_tile == desc_count - 1 && result_beat == TILE_BEATS - 1) ready = 1'b0;
             res_ready_drive <= ready;
         end
     end
@@ -1195,6 +1197,86 @@ module lulo_sce_tb;
         // Weights are whole after all of it
         write_register(WEIGHT_WRITE, 32'h4);
         run_frame(3);
+
+        busy_at_frame_end();
+    endtask
+
+    // STATUS in every pclk cycle at the end of a frame
+    // Core busy and the done toggle change on one clk edge. Counting pclk edges from there, core
+    // busy is seen low after two, the busy flag clears on the third, the done toggle is seen after
+    // three, DONE is set on the fourth and irq rises on the fifth. A read shows the state before
+    // the edge that ends its setup phase, so the read ending on the irq edge shows DONE alone, the
+    // one a cycle earlier shows neither bit, and every read before it shows BUSY.
+    real end_irq_edge;
+    real end_setup [$];
+    logic [31:0] end_status [$];
+
+    task automatic busy_at_frame_end();
+        real release_delay [3] = '{0.5, 4.0, 7.5};
+        int hits [3] = '{0, 0, 0};
+        int offset;
+        real release_edge;
+        logic [31:0] expected;
+        for (int shot = 0; shot < 6; shot++) begin
+            end_irq_edge = -1.0;
+            end_setup.delete();
+            end_status.delete();
+            res_hold_last = 1'b1;
+            start_frame(3);
+            while (!(res_tvalid && result_tile == desc_count - 1 && result_beat == TILE_BEATS - 1)) begin
+                if (cycle - start_cycle > frame_cycle_limit()) break;
+                @(posedge clk);
+            end
+
+            // Last result beat released at a set phase, reads from that cycle or the next
+            @(posedge pclk);
+            release_edge = $realtime;
+            fork
+                begin
+                    #(release_delay[shot / 2]);
+                    res_hold_last = 1'b0;
+                end
+                begin
+                    real edge_time;
+                    for (int k = 0; k < 40 && end_irq_edge < 0.0; k++) begin
+                        @(posedge pclk);
+                        edge_time = $realtime;
+                        #1.0;
+                        if (irq === 1'b1) end_irq_edge = edge_time;
+                    end
+                end
+                begin
+                    logic [31:0] status;
+                    #(APB_SKEW + real'(shot % 2) * PCLK_PERIOD);
+                    for (int k = 0; k < 20; k++) begin
+                        read_register(STATUS, status);
+                        end_setup.push_back($realtime - APB_SKEW - PCLK_PERIOD);
+                        end_status.push_back(status);
+                        if (end_irq_edge >= 0.0 && end_setup[$] > end_irq_edge) break;
+                    end
+                end
+            join
+
+            if (end_irq_edge < 0.0) begin
+                fail($sformatf("end of frame %0d: irq did not rise", shot));
+                return;
+            end
+            foreach (end_setup[k]) begin
+                offset = int'($floor((end_setup[k] - end_irq_edge) / PCLK_PERIOD + 0.5));
+                expected = (offset < -1) ? BUSY : (offset == -1) ? 32'h0 : DONE;
+                if (end_status[k] !== expected) begin
+                    fail($sformatf("end of frame %0d: STATUS read on the pclk edge %0d from the rise of irq is %02h, expected %02h",
+                                   shot, offset, end_status[k], expected));
+                end
+                if (offset >= -2 && offset <= 0) hits[offset + 2]++;
+            end
+            $display("end of frame %0d: last result beat released %0.1f ns after a pclk edge, irq rose %0.0f ns later",
+                     shot, release_delay[shot / 2], end_irq_edge - release_edge - release_delay[shot / 2]);
+            wait_frame_done(3);
+        end
+        if (hits[0] == 0 || hits[1] == 0 || hits[2] == 0) begin
+            fail($sformatf("STATUS reads on the pclk edges 2, 1 and 0 before irq rose: %0d, %0d, %0d", hits[0], hits[1], hits[2]));
+        end
     endtask
 
     // Main sequence
