@@ -1,17 +1,23 @@
 Integration notes
 =================
 
-These notes are for the chip integration team that places Lulo-SCE as a flat
-hard macro. The ports, registers and their behaviour are in
-:doc:`interface`; the floorplan, grid, clocking and timing plan in
-:doc:`spec`. Figures that come from a run name it; ``README.md`` says which
-runs are signed off.
+Lulo-SCE is a flat hard macro of 199.746 x 143.91 um in ASAP7. It takes the
+luma and tile streams from the analytics DMA on its west edge, returns result
+tiles and fetch descriptors on its east edge, and is programmed over APB on
+its south edge. ``clk`` runs at 1.06 GHz and ``pclk`` at 100 MHz. The ports,
+registers and their behaviour are in :doc:`interface`, and the floorplan,
+grid, clocking and timing plan in :doc:`spec`.
+
+Every figure below comes from the clean-checkout run of commit 2970765
+(``make signoff`` in a fresh clone, recorded in ``runs/route_run3.rst``), and
+each table names that run in its title. That run is not signed off (see Open
+items at the end). The figures will be replaced by those of the release run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the block from the checkout and writes into
-``build/handoff``:
+``make handoff`` builds the block from the checkout and writes these files
+into ``build/handoff``. It was not run on the clean-checkout run of 2970765.
 
 .. list-table::
    :header-rows: 1
@@ -19,64 +25,410 @@ Hand-off views
    * - File
      - Contents
    * - ``lulo_sce.gds``
-     - the block's layout, with the standard cells merged; the ten SRAM
-       macros are empty cells of the kit's abstract names
+     - layout with the standard cells merged; the ten SRAM macros are empty
+       cells with the kit's abstract names
    * - ``lulo_sce.lef``
-     - abstract: outline, pins, and each layer's real shapes as obstructions
+     - abstract: outline, pins, and the real shapes of each layer as
+       obstructions, so the reserved M7 bands and the gaps between the M8 and
+       M9 straps stay open
    * - ``lulo_sce.v``, ``lulo_sce_pg.v``
      - final netlist, without and with supply connections
    * - ``lulo_sce.spef``
-     - extracted parasitics of the final block (the kit has one rule set)
+     - extracted parasitics of the final block (the kit has one rule set for
+       every corner)
    * - ``lulo_sce.sdc``
      - the functional constraints as resolved on the routed block
    * - ``lulo_sce_slow.lib``, ``lulo_sce_fast.lib``
-     - timing models at SS and FF, each written in a session that loads
-       only its own corner, without the input driving cells and with no
-       source latency
+     - timing models at SS and FF (see Timing models)
    * - ``lulo_sce_vt.txt``
      - cells and share per Vt of the final block
 
-Outline, pins and layers
-------------------------
+Pins
+----
 
-The die is 199.746 x 143.91 um. Input streams (``luma_*``, ``tile_*``) are on
-the west edge, the result and descriptor streams (``res_*``, ``desc_*``) on
-the east edge, APB and ``irq`` on the south edge, and ``clk``, the resets,
-``test_mode`` and the scan ports on the north edge. Pins on the west and east
-edges are on M4, pins on the north and south edges on M5.
+Pins sit on the die edge, every fourth track of their layer (0.192 um apart):
+on M4 on the west and east edges and on M5 on the south and north edges. The
+table of every pin with its layer and position is :doc:`pins`, which
+``scripts/pin_table`` generates from the final database. The same positions
+can be read from the ``PIN`` records of the abstract LEF. The groups are
+summarized here.
 
-The block routes signals on M2 to M7. Its supply pins are the M9 straps of
-``VDD`` and ``VSS``; M8 carries its upper straps too. M7 keeps bands of 100
-tracks (6.4 um) every 300 tracks (19.2 um) across the full height free of
-every block shape, for chip routes across the block; the abstract LEF leaves
-those bands open. M8 and M9 are free away from the block's straps.
+.. list-table:: Pin groups, clean-checkout run of commit 2970765
+   :header-rows: 1
 
-Clocks and port timing
-----------------------
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span along the edge (um)
+   * - west
+     - M4
+     - ``luma_*``
+     - 131
+     - y 8.028 to 32.988
+   * - west
+     - M4
+     - ``tile_*``
+     - 67
+     - y 83.916 to 96.588
+   * - east
+     - M4
+     - ``desc_*``
+     - 34
+     - y 20.028 to 26.364
+   * - east
+     - M4
+     - ``res_*``
+     - 80
+     - y 63.948 to 79.116
+   * - south
+     - M5
+     - ``pclk``, ``presetn``, APB, ``irq``
+     - 84
+     - x 91.836 to 107.772
+   * - north
+     - M5
+     - ``scan_in``, ``test_mode``, ``rst_n``
+     - 10
+     - x 95.580 to 97.308
+   * - north
+     - M5
+     - ``clk``
+     - 1
+     - x 99.900
+   * - north
+     - M5
+     - ``scan_en``, ``scan_out``
+     - 9
+     - x 102.300 to 103.836
 
-``clk`` runs at 1.06 GHz (943 ps) and ``pclk`` at 100 MHz. The two are
-asynchronous; every crossing is synchronized inside the block. The stream
-port budgets (380 ps in, 420 ps out) count from the mean clock arrival at the
-block's registers, so the chip's clock tree should deliver ``clk`` to the
-block's pin balanced with the registers outside that talk to the streams.
-The timing models carry the block's own insertion delay in their arcs.
+Routing layers and the M7 reservation
+-------------------------------------
+
+The block routes its signals and clocks on M2 to M7 and its supplies up to
+M9, as the routing limits of ``signoff/lulo_sce.limits.toml`` require. M1
+and M2 carry the cell rails, M5 and M6 the lower straps, M7 one strap pair
+in each gap between the bands, M8 horizontal straps (1.6 um every 10.8 um),
+and M9 the supply pins.
+
+For chip routes that cross the block, M7 keeps vertical bands of 100 tracks
+every 300 tracks, counted from the first M7 track at the west edge, over the
+full height of the die. ``flow/floorplan.tcl`` puts an obstruction on each
+band before any routing, ``flow/pdn.tcl`` centres the M7 and M9 strap pairs
+between the bands, and ``scripts/m7_bands`` checks the final database. The
+coordinates of each band are in :doc:`pins`.
+
+.. list-table:: M7 bands, clean-checkout run of commit 2970765
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - M7 tracks
+     - 3,121 vertical, 0.064 um pitch, first at x = 0.016 um
+   * - Bands
+     - 11, tracks ``300k`` to ``300k + 99``, 6.4 um wide (the first 6.384 um,
+       cut at the die edge), from x = 0 to x = 198.384 um
+   * - Tracks reserved
+     - 1,100 (35.2%)
+   * - Tracks left to the block
+     - 2,021 (64.8%)
+   * - Block shapes inside a band
+     - 0 signal, 0 clock, 0 supply, 0 fill, 0 pin (``scripts/m7_bands``)
+   * - Block wires on M7 outside the bands
+     - 966.9 um of signal and 55.1 um of clock, 0.35% of the free track length
+
+The reserved share is a little above one third because the pattern starts
+with a band at the west edge and ends with a whole band at track 3,000.
+
+Supplies and IR drop
+--------------------
+
+``VDD`` and ``VSS`` are each ten M9 straps, 1.6 um wide, running from
+y = 2.151 to 141.759 um. A ``VSS`` and a ``VDD`` strap stand with their
+centres 3.6 um apart in the middle of each gap between the M7 bands
+(positions in :doc:`pins`). The top connects its grid to these straps.
+
+The sign-off analysis feeds each net at its ten M9 straps as ideal sources,
+so the drop below is inside the block only. The chip's grid down to the
+straps adds to it, and the top may use the rest of the 3% per rail.
+
+.. list-table:: Static IR drop, clean-checkout run of commit 2970765 (TT, 0.7 V, workload power)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+     - Share of 3% used
+     - Left for the top
+   * - ``VDD``
+     - 6.34 mV (0.91%)
+     - ``compute/buffers/l1_lo/macro`` (121.066, 117.648)
+     - 30%
+     - 2.09% (14.7 mV)
+   * - ``VSS``
+     - 6.96 mV (0.99%)
+     - ``compute/buffers/l2_hi/macro`` (189.226, 117.264)
+     - 33%
+     - 2.01% (14.0 mV)
+
+The analysis used the power of the sustained workload at TT, 79.6 mW in
+total. The SRAM macros have abstract views, so their power is an estimate.
+The specification sets 3 mW per macro for IR analysis. The limits file
+gives that figure as ``macro_mw``, which sign-off adds to what each macro's
+Liberty view gives at the workload (about 3.0 mW). Each macro thus carries
+about 6.0 mW, 60.1 mW for the ten, which is on the safe side of the
+specification.
+
+.. list-table:: Power on the workload at TT, clean-checkout run of commit 2970765
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - Clock network
+     - 5.34
+   * - Sequential cells
+     - 3.78
+   * - Combinational cells
+     - 10.37
+   * - SRAM macros (estimate, including the 3 mW each)
+     - 60.12
+   * - Total
+     - 79.62
+
+Clocks
+------
+
+``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous, and every crossing
+is synchronized inside the block. Both clocks enter on their own pins with
+no relation assumed between them. The tree roots at the ``clk`` pin on the
+north edge.
+
+The stream port budgets count from the mean clock arrival at the block's
+registers, so the chip's tree should deliver ``clk`` to the pin early by
+that amount, balanced with the DMA's registers. The port registers sit on
+branches of their own close to the mean.
+
+.. list-table:: Clock arrival at the registers, clean-checkout run of commit 2970765 (extracted)
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - TT
+     - FF
+   * - ``clk`` mean arrival (sign-off, reference of the port budgets)
+     - 399.9 ps
+     - 285.4 ps
+     - 219.8 ps
+   * - ``pclk`` mean arrival (sign-off)
+     - 297.1 ps
+     - 212.1 ps
+     - 164.4 ps
+   * - ``clk`` register skew (``scripts/clock_report``)
+     - 72.3 ps
+     - 76.5 ps
+     - 78.3 ps
+   * - ``clk`` port registers, worst offset from the mean (``scripts/clock_report``, limit 30 ps)
+     - -25.8 ps
+     - -25.6 ps
+     - -26.0 ps
 
 Resets
 ------
 
-``rst_n`` and ``presetn`` are active low and synchronized inside the block for
-both assertion and release; they need no relation to their clocks, but each
-must stay low for at least 4 cycles of ``pclk`` so that both domains see it.
-The block's behaviour across resets is in :doc:`interface`.
+``rst_n`` resets the core and ``presetn`` the register file. Both are
+active low and are taken through two flip-flops on their own clock for
+assertion as well as release, so the block sees a reset only while its clock
+runs. Both clocks must run during every reset, and each reset must be held
+low for at least 4 ``pclk`` cycles (40 ns, about 42 ``clk`` cycles), so that
+each side sees its own reset and the other's. The chip must also reset the
+DMA's four stream channels with ``rst_n``, because a core reset can end a
+result tile without ``res_tlast``.
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - The frame is aborted and every stream ready and valid drops, so no
+       transfer completes on or after the edge where the reset acts. The
+       register file keeps its values, withdraws any pending request and
+       sets ``ABORT``. No ``DONE`` is raised for the aborted frame. The core
+       waits for a new ``START``
+   * - ``presetn`` alone
+     - The registers return to their defaults. A running frame finishes from
+       the core's copy, ``BUSY`` reads 1 until it ends, and ``DONE`` is set
+       then. No false event is raised
+   * - Both
+     - Everything returns to its reset state but the weight and mask
+       memories
+
+In scan test ``test_mode`` = 1 passes both reset pins straight into their
+domains.
+
+Scan
 ----
 
-Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``, six on
-``clk`` and two on ``pclk``, stitched by location. In shift, ``scan_en`` and
-``test_mode`` are 1 and both clocks run at up to 100 MHz; ``test_mode`` also
-passes the reset pins straight into both domains. In functional use both are
-0. Every scan flip-flop passes its data on through its inverting output, so
-``scan_out`` shows ``scan_in`` inverted on a chain of odd length. The flow
-writes each chain's clock, length and inversion to ``scan_chains.txt`` beside
-the final database.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, stitched by location
+after global placement. In shift, ``scan_en`` and ``test_mode`` are 1,
+``rst_n`` and ``presetn`` are held high, and both clocks run at 100 MHz. Scan
+inputs are sampled and outputs driven with half the period each way. In
+functional use ``scan_en`` and ``test_mode`` are 0. Each scan flip-flop
+passes data on through its inverting output, so ``scan_out`` shows
+``scan_in`` inverted on a chain of odd length.
+
+.. list-table:: Scan chains, clean-checkout run of commit 2970765 (``scan_chains.txt``)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 728
+     - true
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 728
+     - true
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 728
+     - true
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 729
+     - inverted
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 729
+     - inverted
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 729
+     - inverted
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``pclk``
+     - 765
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 765
+     - inverted
+
+The 5,901 scan flip-flops cover every register but the four reset
+synchronizer stages. ``scripts/scan_shift_sim`` shifted every chain of the
+final netlist with 0 errors. In the shift mode setup passes at every corner
+with at least +704 ps, and hold has the same 0.64 ps miss at FF as the
+functional mode (see Open items). Only the functional and shift modes are
+timed, so a capture cycle with ``test_mode`` = 1 has no timing of its own.
+
+Port budgets
+------------
+
+The constraints drive every input from ``BUFx2_ASAP7_75t_R`` and load every
+output with 10 fF. Budgets are the delay outside the block, counted from
+the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``luma_*``, ``tile_*``, ``res_*``, ``desc_*``
+     - ``clk``
+     - 380 ps
+     - 420 ps
+   * - ``scan_in[5:0]``, ``scan_out[5:0]`` in functional mode
+     - ``clk``
+     - 380 ps
+     - 420 ps
+   * - APB, ``irq``, ``scan_in[7:6]``, ``scan_out[7:6]`` in functional mode
+     - ``pclk``
+     - 5 ns
+     - 5 ns
+   * - Every port in shift mode
+     - ``clk`` or ``pclk`` at 10 ns
+     - 5 ns
+     - 5 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - bounded to 943 ps into the first synchronizer stage
+     -
+
+.. list-table:: Port timing at sign-off, clean-checkout run of commit 2970765 (functional mode)
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Worst output setup slack
+     - +35.1 ps
+     - +170.2 ps
+     - +243.0 ps
+   * - Worst output hold slack
+     - +113.3 ps
+     - +66.9 ps
+     - +39.8 ps
+   * - Worst setup slack over all paths, inputs included
+     - +3.5 ps
+     - +158.0 ps
+     - +235.2 ps
+
+Timing models
+-------------
+
+Each Liberty model is written by ``flow/handoff.tcl`` in an OpenROAD run of
+its own that loads only its corner, because with SS and FF loaded together
+the fast model took the slow corner's clock-to-output and hid hold misses at
+the top. The run reads the functional constraints and the final SPEF,
+propagates the clocks, sets the source latency to 0 and calls
+``write_timing_model``. The arcs carry the block's own clock insertion.
+
+The models should carry no driving cell on any input, the clock above all,
+because the top times its own drivers. The functional constraints put
+``BUFx2_ASAP7_75t_R`` on every input, ``clk`` and ``pclk`` included, and
+``flow/handoff.tcl`` then calls ``set_drive 0`` to take it off. In the
+installed OpenSTA ``set_drive 0`` leaves a driving cell in force: on a
+one-buffer test design at SS, ``write_timing_model`` gave the same arcs with
+the driving cell alone and after ``set_drive 0`` (28.3 ps against 22.5 ps
+without a driving cell at the smallest load). Models made by the present
+script therefore still include a BUFx2 driver at every input and at both
+clock pins, and they must be rebuilt from constraints that leave the driving
+cell out before the top relies on them.
+
+Open items
+----------
+
+The clean-checkout run of commit 2970765 passed 25 sign-off checks. These
+remain open and are listed in ``signoff/pending``.
+
+.. list-table:: Open items, clean-checkout run of commit 2970765
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Hold at FF, both modes
+     - -0.64 ps at one scan input
+       (``compute/result_port/entry[2].content[42]``), 1 endpoint
+   * - Data slew at SS
+     - 4 pins over 320 ps, worst 368.6 ps at ``compute/sequencer/_1362_/B``
+   * - SRAM clock offset at SS (``scripts/clock_report``)
+     - ``compute/buffers/in0_lo`` 0.4 ps before the register mean, against
+       20 to 60 ps; the mean of the ten is 36.4 ps
+   * - Liberty models
+     - not built on this run, and the input driving cells are not yet
+       removed (see Timing models)
