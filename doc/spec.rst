@@ -461,6 +461,94 @@ channel mouths. Input streams enter on the west edge, the result and
 descriptor ports leave on the east edge, APB and ``irq`` are on the south
 edge, and clock, reset and test pins on the north edge.
 
+Built floorplan
+~~~~~~~~~~~~~~~
+
+``flow/floorplan.tcl`` places the macros by query and stops unless the core
+is the frozen 195.426 x 139.59 um (origin at 2.16, 2.16 um in a die of
+199.746 x 143.91 um). The input buffer pairs stand from the west core edge and
+the layer buffer pairs from the east core edge, each pair with a 9 um channel
+between its halves. The north row ends 3.27 um below the core's top edge (a
+strip of 12 rows, with the row then moved down to the M4 grid), because the
+tree's buffers for the macro clock pins at the north ends could not be
+legalized with the row flush against it. The weight memory
+stands 16.2 um in from the west core edge, halfway between the mask memory
+and the north row, so that the rows beside it stay long enough for a tap at
+each end. A hard blockage fills each channel, and a soft one 10 um deep and
+4 um wider on each side keeps the placer out of its mouth. Every macro has a
+2 um halo free of rows.
+
+.. list-table:: Macro placement, clean-checkout run of commit 2970765 (final DEF)
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - ``in0_lo``
+     - 2.160, 96.480
+     - FN
+     - east, into the channel
+   * - ``in0_hi``
+     - 27.880, 96.480
+     - N
+     - west, into the channel
+   * - ``in1_lo``
+     - 44.600, 96.480
+     - FN
+     - east
+   * - ``in1_hi``
+     - 70.320, 96.480
+     - N
+     - west
+   * - ``l1_lo``
+     - 112.706, 96.480
+     - FN
+     - east
+   * - ``l1_hi``
+     - 138.426, 96.480
+     - N
+     - west
+   * - ``l2_lo``
+     - 155.146, 96.480
+     - FN
+     - east
+   * - ``l2_hi``
+     - 180.866, 96.480
+     - N
+     - west
+   * - ``weight_mem``
+     - 18.360, 46.944
+     - FN
+     - east, towards the MAC array
+   * - ``mask_mem``
+     - 26.160, 2.160
+     - N
+     - west, towards the detector and scheduler
+
+.. list-table:: Area, clean-checkout run of commit 2970765
+   :header-rows: 1
+
+   * - Measure
+     - Value
+     - Source
+   * - Utilization as specified (cells without taps, fill, tree and repair cells, plus macros, over the core)
+     - 53.34% (7,024.4 + 7,525.1 um2 over 27,279.5 um2)
+     - ``scripts/check_floorplan`` on the final database
+   * - All placed standard cells and macros over the core
+     - 56.9% (7,921.0 + 7,525.1 um2)
+     - sign-off
+   * - Placed standard cells
+     - 61,986
+     - ``scripts/vt_mix``
+
+.. figure:: ../runs/route_run3.png
+   :alt: Routed layout of Lulo-SCE with the supply nets hidden
+
+   Routed layout of the clean-checkout run of commit 2970765, supplies hidden.
+   The input and layer buffer pairs form the north row, the weight memory
+   stands west of the MAC array and the mask memory on the south edge.
+
 Power grid and M7 reservation
 -----------------------------
 
@@ -495,6 +583,93 @@ registers stay ungated, on a short branch of the tree within 30 ps of the
 mean. The clock tree takes its root at the north pin, balances the registers,
 and puts the ten macro clock pins on their own branch about 40 ps early.
 
+Clock tree
+----------
+
+The tree builder balances neither the SRAM clock pins nor the port
+registers the way the timing plan needs. It puts the macros in one tree with
+its register clusters, and it hangs port registers on whatever cluster is
+near. So ``flow/clock_branches.tcl`` takes both groups off ``clk`` before the
+tree is built and hangs them back on afterwards, each on a branch of its own.
+
+- SRAM branches. Each of the ten macro clock pins gets a ``BUFx12f`` buffer
+  1 um outside the macro's edge next to the pin. Its target is 40 ps before
+  the mean register arrival.
+- Port-register branches. The ungated registers reached from a stream port
+  (``luma_*``, ``tile_*``, ``res_*``, ``desc_*``) through combinational logic
+  alone are binned by position in 14 um squares, and each bin is split into
+  groups of at most 16. Each group gets a ``BUFx12f`` buffer at its centroid,
+  with the mean register arrival as its target.
+- Taps. A branch starts on a net of the ungated tree (the pin net or a net
+  behind buffers and inverters only) within 100 um. It takes the latest one
+  that still leaves room for the branch's own delay and the wire to it before
+  the target, and no net feeds more than three branches. A chain of ``BUFx2``
+  delay stages runs from the tap's driver to the branch buffer.
+- Rounds. Arrivals are measured at the slow corner with placement parasitics.
+  A branch more than 0.6 of a stage off its target gains or loses delay
+  stages, and a smaller error is corrected by the Vt of the branch buffer
+  (SLVT, LVT or RVT). A late branch with one stage left moves to an earlier
+  tap. The rounds end when every branch is within 5 ps or after 16, and each
+  branch then goes back to its best configuration if it has drifted.
+
+Before the branches are measured, leaf buffers whose registers see more than
+50 ps of clock slew at SS are moved to the median of their sinks, because the
+tree builder left some of them far from their registers. The tree is
+estimated with M5 wires.
+
+.. list-table:: Clock branches in the flow, clean-checkout run of commit 2970765 (SS, placement parasitics)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Taken off ``clk`` before the tree
+     - 10 SRAM clock pins and 326 port registers in 32 clusters
+   * - Clock buffers moved to their sinks
+     - 1, with 13 register clock pins still above 50 ps
+   * - Last round (16)
+     - register mean 480.4 ps, worst branch error 13.8 ps
+   * - Set back to their best configuration
+     - 2 branches
+
+The extracted figures below come from ``scripts/clock_report`` on the final
+database and SPEF.
+
+.. list-table:: Clock tree of ``clk``, clean-checkout run of commit 2970765 (extracted)
+   :header-rows: 1
+
+   * - Measure
+     - SS
+     - TT
+     - FF
+   * - Registers (4,373), mean insertion
+     - 411.8 ps
+     - 293.6 ps
+     - 225.9 ps
+   * - Register skew
+     - 72.3 ps
+     - 76.5 ps
+     - 78.3 ps
+   * - SRAMs before the register mean, mean of ten (target 40, each 20 to 60)
+     - 36.4 ps
+     - 37.5 ps
+     - 37.2 ps
+   * - SRAM latest against the mean
+     - ``in0_lo`` 0.4 ps before (fails)
+     - each within 20 to 60 ps
+     - each within 20 to 60 ps
+   * - Port registers (326), offset from the mean (limit 30 ps)
+     - -25.8 to +7.6 ps
+     - -25.6 to +7.3 ps
+     - -26.0 to +6.2 ps
+   * - Register clock slew, largest (limit 60 ps at TT)
+     - 52.8 ps
+     - 49.0 ps
+     - 48.3 ps
+
+Sign-off measures the port registers on ``clk`` within 21.9 ps of the mean at
+SS. The one SRAM that misses its window, ``in0_lo``, still meets hold at
+every corner in sign-off.
+
 Vt mix and leakage
 ------------------
 
@@ -504,12 +679,116 @@ least 30% of the placed standard cells, counted without taps, fillers and
 decaps. The weight bus, the pixel fan-out and the accumulate loop will take
 most of the SLVT allowance.
 
-Once timing is met, a recovery script swaps cells to a slower Vt or a
-smaller size in rounds. Each round picks an independent set of non-critical
-cells, weighted by leakage saved per picosecond of slack spent, after the
-maximum-weighted independent set method of "Simultaneous Voltage Scaling and
-Gate Sizing for Low Power" (Section III-B, with the weight function of
-Section II-C). A Vt swap takes the place of the paper's voltage scaling, so
-its dual-supply part (Section IV-B, level converters) does not apply. Cell
-counts per Vt and TT leakage are reported before and after.
+Leakage recovery
+~~~~~~~~~~~~~~~~
 
+Once timing is met, ``flow/vt_recover.tcl`` moves cells to a slower Vt or a
+smaller size in rounds. Only combinational cells are open to it. Flip-flops,
+clock gates, latches, tie cells, the clock tree, cells on a port net, macros
+and anything marked ``dont_touch`` stay as they are. A cell can move one Vt
+step slower (SLVT to LVT, LVT to RVT) or one drive strength down within its
+family, to a cell no wider than itself, since a downsized cell keeps its
+origin.
+
+Each round runs in five steps:
+
+1. Penalty. Each kind of move is tried on every open cell at once, the
+   parasitics are refreshed, and the penalty of a cell is the largest
+   increase of any one of its arc delays. A cell then also sees the slower
+   slew of a moved driver, which overstates its penalty a little and never
+   understates it. Penalties under 0.5 ps count as 0.5 ps.
+2. Weight. The weight of a move is the TT leakage it saves, from the TT
+   Liberty, per ps of penalty. A cell takes the move of larger weight among
+   those that its setup slack can pay for with the margin left over.
+3. Conflicts. Two candidates conflict when one reaches the other through
+   combinational cells of low slack and the larger of their two slacks is
+   below the sum of their penalties plus the margin, so that one path could
+   not pay for both moves.
+4. Independent set. The candidate of largest weight over its degree plus one
+   is taken, it and its neighbours leave the graph, and this repeats until
+   the graph is empty. Every move of the set is then made.
+5. Repair. A cell whose setup or hold slack has dropped below its margin and
+   below where it started points at the moved cells next to it. These are
+   undone lightest first, half of them per pass, and an undone move is not
+   tried on that cell again.
+
+The flow runs the script twice. After the clock tree it makes up to four
+rounds of Vt swaps and downsizing with a setup margin of 25 ps, which is kept
+for routing. In the ECO stage, on extracted parasitics, it makes one round of
+Vt swaps only with a 3 ps margin, because routed wires end on the pins of the
+present cell and a smaller size has other pin shapes. The hold margin is 2 ps
+in both.
+
+The method follows "Simultaneous Voltage Scaling and Gate Sizing for Low
+Power": the weight of a gate is the power saved per unit of delay penalty
+(Section II-C), gates that can be changed together form an independent set
+of a graph whose edges join movable gates that lie on one path (Section
+III-A), the set is found greedily by weight over degree (Section III-B), and
+a gate open to both moves takes the one of larger weight (Section IV-A). A Vt
+swap takes the place of the paper's voltage scaling, and every cell stays on
+the one supply, so the paper's dual-supply part (the level converters and
+their partitioning in Section IV-B) is not used. The script differs from the
+paper in these ways:
+
+- It saves leakage, not switching power, and it counts only the cell's own
+  leakage. A downsized cell also unloads its drivers, which the paper
+  credits and the script does not.
+- The paper's graph is the transitive closure over all gates that can move,
+  built from path slack. The script searches only forward from each
+  candidate, through cells below a slack bound, and reads its penalties from
+  the timer arc by arc. Its sets are therefore not guaranteed to keep timing,
+  which is why the repair step exists.
+- It ranks by weight over the degree plus one, so that a candidate without
+  neighbours has a finite ratio.
+- It checks hold as well as setup, and it stops after a fixed number of
+  rounds rather than when no gate can move.
+
+In the clean-checkout run of commit 2970765 the first call took setup at SS
+from +1.6 ps to -0.4 ps, and the setup repair after global routing closed
+it again. The table gives the counts and TT leakage that the script printed
+at each call, and the final database as ``scripts/vt_mix`` measures it. The
+script's leakage sums each cell's unconditioned leakage groups, and
+``scripts/vt_mix`` takes OpenSTA's leakage at TT, so the two figures differ.
+
+.. list-table:: Leakage recovery, clean-checkout run of commit 2970765
+   :header-rows: 1
+
+   * - Point
+     - RVT
+     - LVT
+     - SLVT
+     - TT leakage
+     - Setup WNS, SS
+   * - After the tree, before recovery
+     - 32,966 (54.1%)
+     - 6,551 (10.8%)
+     - 21,369 (35.1%)
+     - 296.38 uW
+     - +1.6 ps
+   * - After the tree, after 4 rounds
+     - 47,028 (77.2%)
+     - 11,319 (18.6%)
+     - 2,539 (4.2%)
+     - 52.95 uW
+     - -0.4 ps
+   * - ECO stage, before recovery
+     - 47,353 (76.4%)
+     - 11,941 (19.3%)
+     - 2,692 (4.3%)
+     - 56.73 uW
+     - +3.4 ps
+   * - ECO stage, after 1 round
+     - 50,147 (80.9%)
+     - 10,792 (17.4%)
+     - 1,047 (1.7%)
+     - 34.79 uW
+     - +3.5 ps
+   * - Final database, ``scripts/vt_mix``
+     - 50,147 (80.9%)
+     - 10,792 (17.4%)
+     - 1,047 (1.7%)
+     - 23.48 uW
+     - +3.46 ps (sign-off)
+
+The limits of at most 32% SLVT and at least 30% RVT are met with wide
+margins.
