@@ -6,8 +6,13 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults that they could show. A second set of cases
 came later from a reading of the plan alone. Every fault below is answered in
 :doc:`spec` and :doc:`interface`. The last column names the bench run
-(``+test=NAME`` of the testbench) or flow run that covers it, and the state
-of that coverage.
+(``+test=NAME`` of ``tb/lulo_sce_tb.sv``, with its cases from
+``model/gen_cases.py`` in ``tests/cases``), script or flow run that covers it.
+
+All ten bench runs passed on the RTL and on the synthesized and final
+netlists in the sign-off of the clean-checkout run of commit 2970765
+(``runs/route_run3.rst``). Figures quoted from bench output come from that
+run's logs.
 
 First review
 ------------
@@ -25,27 +30,27 @@ First review
      - The mask macro has no bit write mask, so writing one bit per tile clears the other bits of the word, and writing only full words leaves the bits that the scheduler needs stale
      - high
      - The detector keeps the open word in a register cleared at frame start and writes the whole word after every tile. The scheduler reads a word only once the detector has passed the bit it needs
-     - ``large_frame``: a 120-column frame in which tiles 120 and 123 share mask word 3 and tile 0 lies one row above tile 120, checked against the model's descriptor list
+     - ``large_frame``: a 120 x 68 tile frame in which tiles 120 and 123 share mask word 3, tile 0 lies one row above tile 120, and tile 2 is issued only because of tile 123, checked against the model's descriptor list
    * - 2
      - A core reset alone in mid-traffic completes a handshake on the edge where the reset acts, loses the beat, and ends a result packet without TLAST
      - high
      - Every stream ready and valid is the AND of its register and the synchronized reset. The DMA's four channels are reset with ``rst_n``
-     - ``core_reset``: a core reset during each of the four streams' transfers, with the bench DMA reset by ``rst_n`` and a new frame right after
+     - ``core_reset``: a core reset during a luma, a tile window, a result and a descriptor transfer, with the bench DMA reset by ``rst_n``. The DMA offers the next frame's luma from the first cycle after the reset, the first APB access reads ``ABORT`` alone, and the next frame must be exact
    * - 3
      - A START request outlives a core reset and starts a frame that software was told was aborted
      - high
      - The register file drops a pending request when it sees the core in reset. The core takes a request only after seeing it low. START while busy or in reset gets ``pslverr``
-     - ``reset_sweep`` (two seeds): a minimum-length core reset stepped over every ``clk`` cycle of the START handshake, from random start states
+     - ``reset_sweep`` (seeds 1 and 2): a core reset of the minimum length (40 ns) at every ``clk`` cycle from 50 before to 90 after the START write, then the APB reset alone and both resets every second cycle from 10 before to 90 after, each point shifted by a random fraction of a cycle. No frame may run without an accepted START. Register contents are not randomized before a point; each starts from the state the previous one left. The unknown power-up state is covered by ``scripts/four_state_sim`` instead
    * - 4
      - ``STATUS.BUSY`` reads 0 for two ``pclk`` cycles after START, and a weight write while busy corrupts the frame or stalls APB
      - high
      - An APB-side busy flag is set by the START write. Weight writes and START get ``pslverr`` while busy. Weight writes are non-posted
-     - ``busy``: STATUS right after START, START and WEIGHT_WRITE while busy, frame results exact
+     - ``busy``: STATUS in the access right after START, START and WEIGHT_WRITE while busy (each must get ``pslverr``), frame results exact
    * - 5
      - Done and error events fire falsely on a reset of either side
      - medium
      - The done event is a toggle, errors are levels, and their ``pclk`` synchronizers and edge registers are not reset. Events are ignored while the core is seen in reset
-     - ``apb_reset`` (APB reset alone mid-frame) and ``core_reset`` (ABORT alone, no DONE)
+     - ``apb_reset`` (APB reset alone mid-frame, the first reads return defaults with ``BUSY``, and ``DONE`` comes only when the frame ends) and ``core_reset`` (``ABORT`` alone, no ``DONE``)
    * - 6
      - A tile window whose TLAST comes at beat 483 or 485 shifts every later window or hangs the frame, and the luma stream alike
      - medium
@@ -55,17 +60,17 @@ First review
      - The outline was sized from DFFHQN flip-flops, so utilization after the scan swap is about 55.5%
      - medium
      - Utilization is counted at the floorplan after the scan swap, without taps, tree and repair buffers
-     - The floorplan check in CI (``scripts/check_floorplan``), which counts utilization after the scan swap
+     - ``scripts/check_floorplan`` in CI (``make ci-place``) on the globally placed database, where the scan flip-flops are already swapped in. It fails outside 53.0 to 55.0%. On the final database of the clean-checkout run of 2970765 it reads 53.34%. The CI run itself is not part of that run's records
    * - 8
      - The throughput figure included each frame's first tile, which cannot overlap its load
      - medium
      - ``tile_cycles`` leaves out the first tile, whose latency is specified on its own
-     - ``workload`` (``FIGURE tile_cycles``, 17,669) and its first-tile latency check
+     - ``workload``: ``FIGURE tile_cycles 17669`` (limit 18,000), and a first-tile latency of 18,373 cycles against a bound of 18,716 (the specification's bound plus 40 cycles for the START crossing)
    * - 9
      - With the source mux as a stage of its own, the pixel of tap t meets the weight of tap t + 1
      - medium
      - The source mux sits in S1 between the buffer macros and the pixel registers, and the weight goes straight into its registers
-     - Every bench run, bit-exact against the model. Placed timing of the SRAM-to-pixel-register paths is in the placement run record
+     - Every bench run, bit-exact against the model. For timing, the sign-off setup check at SS on the extracted clean-checkout run of 2970765 passes over all paths (worst +3.46 ps, in the requantizer), so the SRAM-to-pixel-register paths meet it too. Their own slack is not reported, and it is an estimate because the SRAM view is typical only
    * - 10
      - Requantizer widths of 32 and 48 bits wrap for legal values
      - low
@@ -75,12 +80,12 @@ First review
      - With ``LANES`` = 16 the weight map overlaps and overruns 64 words
      - low
      - At 16 lanes the word is ``18 * layer + 9 * (group / 2) + tap`` with a half-word select
-     - The model's self-check (``model/sce_model.py --self-check``), which compares 16 against 32 lanes. Not run in the bench
+     - The model's self-check (``model/sce_model.py --self-check``), which compares 16 against 32 lanes. It passes at commit 72401f0. It is not part of the bench or of sign-off
    * - 12
      - The 420 ps output budget was feared to cap clock insertion at about 300 ps
      - low
      - Budgets count from the mean clock arrival. Port registers stay ungated within 30 ps of the mean
-     - The sign-off run on the routed run of c5a7624 (``runs/route_run2.rst``): every port path meets its budget at SS with the tree's insertion of about 416 ps (setup +4.35 ps over all paths). Open: the port registers' offset from the mean, 70.2 ps at SS (sign-off item ``clocks``, port_skew) and +69.4 ps in ``scripts/clock_report``, against 30 ps
+     - Sign-off of the clean-checkout run of 2970765: every port path meets its budget at SS (worst output setup +35.1 ps) with a mean register insertion of 411.8 ps, and port skew on ``clk`` passes at every corner (21.9 ps at SS). ``scripts/clock_report`` puts the 326 port registers within -25.8 to +7.6 ps of the mean at SS
 
 Second review
 -------------
@@ -98,7 +103,7 @@ Second review
      - A core reset during a weight write leaves APB hung, because ``pready`` waits for an acknowledge that can no longer come
      - high
      - A waiting weight write ends with ``pready`` and ``pslverr`` once the core is seen in reset, and its request is dropped
-     - ``busy``: WEIGHT_WRITE with the core held in reset, and one waiting when the core enters reset, each ending with ``pslverr``
+     - ``busy``: a WEIGHT_WRITE with the core held in reset must get ``pslverr``. Then a core reset is stepped from 12 ``clk`` cycles before to 40 after the start of a WEIGHT_WRITE's access phase, 4 cycles apart. Every access must complete, those reset before the access phase with ``pslverr``, and the weights are whole afterwards
    * - 14
      - After an APB reset alone, the cleared core-busy synchronizer lets a weight write through while a frame runs
      - high
@@ -108,14 +113,28 @@ Second review
      - A core reset flips the done toggle, and if the toggle reaches ``pclk`` before the core-in-reset level a false done is raised
      - medium
      - The done toggle crosses in three stages and the level in two
-     - ``core_reset`` and ``reset_sweep``: no DONE for an aborted frame. Zero-delay simulation always shows the level first, so the three-stage synchronizer itself is held by the crossings check (``stages = 3``)
+     - ``core_reset`` and ``reset_sweep``: no DONE for an aborted frame. Zero-delay simulation always shows the level first, so the three-stage synchronizer itself is held by the sign-off crossings check (``stages = 3`` in ``signoff/lulo_sce.toml``), which passes on the clean-checkout run of 2970765
    * - 16
      - Two window errors within one ``pclk`` cycle flip an error toggle twice and cancel
      - medium
      - Errors are levels held until the next START, and the register file detects their rising edge
-     - ``tlast``: a luma error 3 cycles before a tile error, and two back-to-back short luma tiles, both reported
+     - ``tlast``: a luma error 3 cycles before a tile error (cycles 166,375 and 166,378), and two back-to-back short luma tiles, both reported
    * - 17
      - An asynchronous reset assertion reaches some configuration registers before the edge that sets the START request, so a frame starts with a torn configuration
      - medium
      - Reset assertion is synchronized too, and the logic resets synchronously
-     - Not testable in zero-delay simulation. The synchronized reset is timed by static timing as an ordinary signal, and ``reset_sweep`` covers resets at every cycle of the START transfer
+     - Not covered by a test. Zero-delay simulation cannot show the race. After the fix the reset is an ordinary synchronous signal, and sign-off times its paths with the rest (setup passes at SS on the clean-checkout run of 2970765)
+
+Cases found sound
+-----------------
+
+The first review also worked these cases and found the plan sound: 17,640
+cycles a tile and the 360-cycle margin, the weight map at 32 lanes, buffer
+depths (484, 400 and 324 in 512), one access per single-port macro a cycle,
+unit rates, frame-level zero padding at every edge and corner, mask and tile
+index widths, the accumulator range, macro area and the north-row fit (4 x
+43.4 um), pins per edge, channel wires against tracks, the M7 band ratio,
+macro setup and hold with the 40 ps offset, the accumulate loop at SS, and the
+Vt shares after repair. It did not compute IR drop. Sign-off did on the
+clean-checkout run of 2970765: 0.91% on ``VDD`` and 0.99% on ``VSS``, against
+3% (see :doc:`integration`).
