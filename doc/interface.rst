@@ -235,7 +235,12 @@ core copies every configuration register at the start, so these registers may
 be rewritten for the next frame while one runs. ``STATUS.BUSY`` reads 1 from
 the cycle after the ``START`` write until the frame ends. The frame ends when
 the detector has taken every tile, the scheduler has scanned every tile, and
-every issued tile has left on the result stream. ``DONE`` is then set and ``BUSY`` falls.
+every issued tile has left on the result stream. ``BUSY`` then falls, and
+``DONE`` is set one ``pclk`` cycle later, with ``irq`` one cycle after that.
+Counted from the ``pclk`` edge where ``irq`` rises, a read whose setup phase
+ends on that edge returns ``DONE`` alone, the read one edge earlier returns
+neither bit, and every earlier read of the frame returns ``BUSY``. Software
+that polls must therefore wait for ``DONE`` and not for ``BUSY`` to fall.
 ``LUMA_ERR`` or ``TILE_ERR`` is set, no later than ``DONE``, if a window of
 the frame was short or long.
 
