@@ -21,8 +21,9 @@ ci-place: ci-flow
 # Everything from a clean checkout to GDS, then the sign-off command and the
 # project's own checks. Both always run, so that one pass lists every miss.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
-	signoff run signoff/lulo_sce.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/lulo_sce.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
