@@ -135,19 +135,54 @@ eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # Hand-off views for chip integration, in build/handoff: GDS, abstract LEF,
-# netlists, SPEF, resolved functional SDC, one Liberty timing model per corner
-# (each in a session of its own) and the Vt report.
+# netlists, SPEF, SDC of both modes, one Liberty model per corner, the block's
+# own port timing per corner and the Vt report. Each view is written in a
+# session of its own, and each Liberty model in a session that loads only its
+# corner. The views are then checked: the LEF against the M7 bands and the
+# block's shapes, each model against the block's port timing at its corner.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_STEM ?= 6_final
+HANDOFF_RUN ?= the flow of this checkout in $(FLOW_WORK)
+HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEM=$(HANDOFF_STEM) \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl
+HANDOFF_FILES = lulo_sce.gds lulo_sce.lef lulo_sce.v lulo_sce_pg.v lulo_sce.spef \
+	lulo_sce_func.sdc lulo_sce_shift.sdc lulo_sce_slow.lib lulo_sce_fast.lib \
+	lulo_sce_ports_slow.txt lulo_sce_ports_fast.txt lulo_sce_vt.txt
+
 .PHONY: handoff
 handoff: $(STAMPS)/final.done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/lulo_sce.gds
-	HANDOFF_VIEW=layout HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_layout
-	HANDOFF_VIEW=sdc HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_sdc
-	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
-	HANDOFF_VIEW=timing HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
-	scripts/vt_mix $(RESULTS)/6_final.odb > $(HANDOFF_DIR)/lulo_sce_vt.txt
+	cp $(RESULTS)/$(HANDOFF_STEM).gds $(HANDOFF_DIR)/lulo_sce.gds
+	HANDOFF_VIEW=layout $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_layout CORNERS=slow
+	HANDOFF_VIEW=sdc HANDOFF_MODE=func $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_func
+	HANDOFF_VIEW=sdc HANDOFF_MODE=shift $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_shift
+	HANDOFF_VIEW=timing $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
+	HANDOFF_VIEW=timing $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
+	cp $(REPORTS)/handoff_ports_slow.txt $(HANDOFF_DIR)/lulo_sce_ports_slow.txt
+	cp $(REPORTS)/handoff_ports_fast.txt $(HANDOFF_DIR)/lulo_sce_ports_fast.txt
+	scripts/vt_mix $(RESULTS)/$(HANDOFF_STEM).odb > $(LOGS)/handoff_vt_mix.log 2>&1 || true
+	tclsh flow/vt_report.tcl '$(HANDOFF_RUN)' $(RESULTS)/$(HANDOFF_STEM).odb $(LOGS)/handoff_vt_mix.log \
+		$(REPORTS)/vt_recovery_cts.txt $(REPORTS)/vt_recovery_route.txt \
+		$(REPORTS)/handoff_timing_func.txt $(REPORTS)/handoff_timing_shift.txt > $(HANDOFF_DIR)/lulo_sce_vt.txt
+	@failed=""; \
+	for file in $(HANDOFF_FILES); do \
+		[ -s $(HANDOFF_DIR)/$$file ] || { echo "FAIL views: $$file missing or empty"; failed="$$failed views"; }; \
+	done; \
+	check() { \
+		name=$$1; shift; \
+		if "$$@" > $(LOGS)/handoff_$$name.log 2>&1; then \
+			echo "PASS $$name"; \
+		else \
+			echo "FAIL $$name, see $(LOGS)/handoff_$$name.log"; \
+			failed="$$failed $$name"; \
+		fi; \
+	}; \
+	check m7_bands scripts/m7_bands $(RESULTS)/$(HANDOFF_STEM).odb $(HANDOFF_DIR)/lulo_sce.lef; \
+	check liberty_slow scripts/liberty_compare $(HANDOFF_DIR)/lulo_sce_slow.lib $(HANDOFF_DIR)/lulo_sce.v $(REPORTS)/handoff_ports_slow.txt; \
+	check liberty_fast scripts/liberty_compare $(HANDOFF_DIR)/lulo_sce_fast.lib $(HANDOFF_DIR)/lulo_sce.v $(REPORTS)/handoff_ports_fast.txt; \
+	if [ -n "$$failed" ]; then echo "HANDOFF CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "HANDOFF CHECKS PASS"
 
 # CI runs the flow through global placement and stops on any of: an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro

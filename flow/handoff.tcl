@@ -1,55 +1,138 @@
-# Hand-off views of the routed block for chip integration
-#
-# HANDOFF_VIEW selects what one session writes into HANDOFF_DIR:
-#   layout  abstract LEF, netlist with and without supplies, SPEF
-#   timing  Liberty timing model of one corner (CORNERS holds that corner
-#           only, since with both loaded the fast view gets the slow corner's
-#           clock-to-output and hides hold misses at the top)
-#   sdc     the functional constraints as resolved on the routed block
-# The block's database is the final one of the flow.
+# Hand-off views of the routed block, one kind a session (HANDOFF_VIEW)
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(LULO_FLOW_DIR)/port_timing.tcl
 
-set view $::env(HANDOFF_VIEW)
+# The database is read without the flow's constraints, so that each session
+# holds only the constraints that its view is written from.
+set stem $::env(HANDOFF_STEM)
+read_db $::env(RESULTS_DIR)/$stem.odb
+set spef $::env(RESULTS_DIR)/$stem.spef
 set out $::env(HANDOFF_DIR)
-file mkdir $out
 set name $::env(DESIGN_NAME)
-set spef $::env(RESULTS_DIR)/6_final.spef
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set model_sdc $::env(REPORTS_DIR)/handoff_model.sdc
+set constraints [file dirname $::env(LULO_FUNC_SDC)]
 
-switch -- $view {
+switch -- $::env(HANDOFF_VIEW) {
   layout {
-    # The abstract keeps each layer's real shapes as obstructions instead of
-    # covering whole layers, so the reserved M7 bands stay open to the top's
-    # routing, and so do M8 and M9 away from the block's straps.
-    write_abstract_lef $out/$name.lef
-    write_verilog $out/$name.v
+    write_verilog -remove_cells [find_physical_only_masters] $out/$name.v
     write_verilog -include_pwr_gnd $out/${name}_pg.v
     file copy -force $spef $out/$name.spef
+
+    # Abstract obstructions
+    # The flow keeps the reserved M7 bands free by full-height obstructions,
+    # which the abstract would pass on to the top as its own. They are taken
+    # out in this session only, and the abstract covers M1 to M6 whole and M7
+    # between the bands, so that the top routes over the block only in the
+    # bands and above M7.
+    set die [$block getDieArea]
+    set m7 [$tech findLayer M7]
+    set bands {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $m7} {
+        lappend bands [list [$box xMin] [$box xMax]]
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
+    if {[llength $bands] == 0} {
+      error "no M7 band obstructions in $stem.odb"
+    }
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+    set left [$die xMin]
+    foreach band [lsort -integer -index 0 $bands] {
+      lassign $band band_left band_right
+      if {$band_left > $left} {
+        odb::dbObstruction_create $block $m7 $left [$die yMin] $band_left [$die yMax]
+      }
+      set left $band_right
+    }
+    if {$left < [$die xMax]} {
+      odb::dbObstruction_create $block $m7 $left [$die yMin] [$die xMax] [$die yMax]
+    }
+    utl::info FLW 930 "Abstract: [llength $bands] M7 bands left open, M1 to M6 covered."
+
+    # Shapes are not widened, since a widened M7 wire beside a band would
+    # reach into it. M8 and M9 keep their real shapes.
+    write_abstract_lef -bloat_factor 0 $out/$name.lef
+  }
+  sdc {
+    set mode $::env(HANDOFF_MODE)
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    set ::clock_tree_built 1
+    read_sdc $constraints/${name}_$mode.sdc
+    write_sdc -no_timestamp $out/${name}_$mode.sdc
+
+    # Worst slack by corner, for the Vt report
+    set record [open $::env(REPORTS_DIR)/handoff_timing_$mode.txt w]
+    foreach corner {slow fast} side {max min} check {setup hold} {
+      set scene [sta::find_scene $corner]
+      set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+      set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+      set sram unknown
+      if {$end ne "" && abs([sta::time_sta_ui [$end slack]] - $worst) < 0.01} {
+        set sram [expr {[through_sram $end] ? "sram" : "logic"}]
+      }
+      puts $record [format "%s_wns_ps %.2f\n%s_tns_ps %.2f\n%s_path %s" $check $worst $check $total $check $sram]
+    }
+    close $record
+
+    # Constraints of the timing models
+    # write_timing_model counts the driving cell of an input into its arcs,
+    # the clock's into every arc, so the models are written without them: the
+    # top times its own drivers into the block's pins. The port delays lose
+    # their reference pins, since a model holds none, and the later sessions
+    # set them anew, which OpenSTA cannot do over a reference pin.
+    if {$mode eq "func"} {
+      set channel [open $out/${name}_$mode.sdc]
+      set text [read $channel]
+      close $channel
+      set drives [regsub -all -line {^set_driving_cell .*\n} $text {} text]
+      set references [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $text {} text]
+      if {$drives == 0 || [string match *set_driving_cell* $text] || [string match *-reference_pin* $text]} {
+        error "model constraints: $drives set_driving_cell lines taken out, some left in $out/${name}_$mode.sdc"
+      }
+      set channel [open $model_sdc w]
+      puts -nonewline $channel $text
+      close $channel
+      utl::info FLW 931 "Model constraints: $drives driving cells and $references reference pins taken out."
+    }
   }
   timing {
     if {[llength $::env(CORNERS)] != 1} {
-      error "one corner per timing view session, CORNERS is '$::env(CORNERS)'"
+      error "one corner a timing session, CORNERS is '$::env(CORNERS)'"
     }
     set corner [lindex $::env(CORNERS) 0]
-    set ::clock_tree_built 1
-    read_sdc $::env(LULO_FUNC_SDC)
     read_spef $spef
-    set_propagated_clock [all_clocks]
-    # write_timing_model counts the driving cell of each input into its arcs
-    # and the source latency into the model, so both are taken off.
-    set_drive 0 [all_inputs]
-    set_clock_latency -source 0 [all_clocks]
+    read_sdc $model_sdc
+
+    # The model is written before any other timing is asked for.
     write_timing_model -scene $corner $out/${name}_$corner.lib
-  }
-  sdc {
-    set ::clock_tree_built 1
-    read_sdc $::env(LULO_FUNC_SDC)
-    read_spef $spef
-    set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $out/$name.sdc
+
+    # The block's own port timing, with and without the 5% OCV, for
+    # scripts/liberty_compare. write_timing_model leaves set_timing_derate and
+    # the clock uncertainty out, so the figures are taken without uncertainty.
+    set output_load 10.0
+    set_input_delay 0 -clock clk [stream_ports input]
+    set_output_delay 0 -clock clk [stream_ports output]
+    set_load $output_load [stream_ports output]
+    set_clock_uncertainty 0 [all_clocks]
+    set record [open $::env(REPORTS_DIR)/handoff_ports_$corner.txt w]
+    puts $record [format "conditions period %.3f load %.1f" [sta::time_sta_ui [[sta::find_clock clk] period]] $output_load]
+    write_port_timing $record ocv [port_timing]
+    unset_timing_derate
+    write_port_timing $record nominal [port_timing]
+    close $record
   }
   default {
-    error "unknown HANDOFF_VIEW '$view'"
+    error "unknown HANDOFF_VIEW '$::env(HANDOFF_VIEW)'"
   }
 }

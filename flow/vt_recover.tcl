@@ -59,6 +59,14 @@ proc refresh_parasitics {} {
   }
 }
 
+# Timing as the calling stage left it, kept for the record at the end
+if {!$loaded_here} {
+  set stage_timing [list \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}]]
+}
+
 refresh_parasitics
 
 # Settings
@@ -642,6 +650,32 @@ puts [format "%-24s %18.2f %18.2f" "Leakage TT (uW)" \
   [expr {1e-6 * [dict get $start_census leakage]}] [expr {1e-6 * [dict get $end_census leakage]}]]
 foreach label {"Setup WNS SS (ps)" "Setup TNS SS (ps)" "Hold WNS FF (ps)"} before $start_timing after $end_timing {
   puts [format "%-24s %18.1f %18.1f" $label $before $after]
+}
+
+# Record for the hand-off's Vt report
+# The SPEF is read here once more for each corner, because read_spef without
+# a corner, as the rounds use it, gave hold at FF 1.2 ps worse than sign-off
+# on the routed block. The record's timing before recovery is the stage's own.
+if {!$loaded_here && [info exists ::env(REPORTS_DIR)]} {
+  set record_timing $end_timing
+  if {$spef_file ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef_file
+    }
+    set record_timing [timing_summary]
+  }
+  set record [open $::env(REPORTS_DIR)/vt_recovery_[expr {$routed ? "route" : "cts"}].txt w]
+  puts $record "source flow"
+  foreach state {before after} census [list $start_census $end_census] timing [list $stage_timing $record_timing] {
+    foreach vt {R L SL} label {rvt lvt slvt} {
+      puts $record [format "%s_%s_cells %d" $state $label [dict get $census $vt]]
+    }
+    puts $record [format "%s_leakage_uw %.2f" $state [expr {1e-6 * [dict get $census leakage]}]]
+    foreach name {setup_wns setup_tns hold_wns} value $timing {
+      puts $record [format "%s_%s_ps %.2f" $state $name $value]
+    }
+  }
+  close $record
 }
 
 # Result

@@ -153,3 +153,12 @@ Area is standard cells without taps plus macros, in um2.
      - 0 after the seventh iteration
      - 15,524 (cells and macros, global route)
      - :doc:`route_run3`
+   * - Hand-off views from the clean checkout of 2970765
+     - hand-off views and their checks
+     - +3.46 (func, SS, extracted)
+     - 0
+     - -0.64 (func, FF, extracted)
+     -
+     - not run
+     - 7,921.0 cells
+     - :doc:`handoff`

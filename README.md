@@ -42,9 +42,9 @@ outline (FLW-0912).
 | First tile latency, 4 x 2 tiles | at most 32 (columns + 2) + 484 + 18,000 + 40 = 18,716 | 18,373 | bench `+test=workload` |
 | Utilization after the scan swap | 54% | 53.9% at the floorplan, 54.0% placed | `scripts/check_floorplan` on the placed database |
 | Aspect ratio | 1.4:1 | 1.400:1 (195.4 x 139.6 um core) | `scripts/check_floorplan` |
-| SLVT share | at most 32% | 1.7% | run of c5a7624, `scripts/vt_mix` on the final database |
-| RVT share | at least 30% | 81.7% | run of c5a7624, `scripts/vt_mix` |
-| TT leakage of the standard cells | as low as timing allows | 23.7 uW (297 uW before recovery after the tree) | run of c5a7624, `scripts/vt_mix` |
+| SLVT share | at most 32% | 1.7% | clean-checkout run of 2970765, `make handoff` Vt report, `runs/handoff.rst` |
+| RVT share | at least 30% | 80.9% | clean-checkout run of 2970765, `make handoff` Vt report |
+| TT leakage of the standard cells | as low as timing allows | 34.79 uW, 296.38 uW before recovery after the tree | clean-checkout run of 2970765, `make handoff` Vt report |
 | Static IR drop | at most 3% per rail | 0.90% VDD, 0.99% VSS | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Power on the workload, TT | reported | 79.65 mW, 60.1 mW of it in the SRAMs' Liberty figures | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Macro clock offset | about 40 ps before the registers (20 to 60) | 36.4 ps on average at SS, in0_lo 0.4 ps; all within at FF and TT | clean-checkout run of 2970765, sign-off, `runs/route_run3.rst`, `scripts/clock_report` |
@@ -59,6 +59,8 @@ outline (FLW-0912).
 | Data slew, run of c5a7624 | at most 320 ps | 59 pins over at SS, worst 358.3 ps | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Routing, DRC, LVS | no violation; no error class beyond a stock block's | pass (deck on 60 of 300 windows) | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | M7 bands | empty of block shapes | empty | run of c5a7624, `scripts/m7_bands` on the final database |
+| M7 bands in the abstract LEF | open to the top; block shapes on M1 to M7 covered | open, every shape covered | clean-checkout run of 2970765, `scripts/m7_bands` with the LEF |
+| Liberty models against the block | within 2 ps | inputs within 0.01 ps; clock-to-output off by up to 30.5 ps (latest) and 268.5 ps (earliest) | clean-checkout run of 2970765, `scripts/liberty_compare`, `runs/handoff.rst` |
 | Scan | 8 chains, shift through every chain | pass on the final netlist | run of c5a7624, `scripts/scan_shift_sim` |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass; 100% lines, 99.6% branches; one control mutant survives | run of c5a7624, sign-off, `runs/route_run2.rst` |
 | Crossings, equivalence, gate-level simulation | pass | pass | run of c5a7624, sign-off, `runs/route_run2.rst` |
@@ -85,7 +87,8 @@ timing is an estimate too.
 ## Tools
 
 The project needs, on the PATH: `signoff` (the sign-off command), OpenROAD
-and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
+and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, OpenSTA
+(`sta`), Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout, GNU make and Python 3
 with NumPy. Only `SIGNOFF PASS` from `signoff run signoff/lulo_sce.toml`
 counts as signed off.
@@ -109,8 +112,9 @@ stage reruns only when the content of its inputs changes.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (timing repair and Vt-only leakage recovery on the
 extracted, routed block, then fill), `make final`, `make handoff` (GDS,
-abstract LEF, netlists, SPEF, SDC, one Liberty model per corner and the Vt
-report in `build/handoff`, described in `doc/integration.rst`) and
+abstract LEF, netlists, SPEF, SDC of both modes, one Liberty model per
+corner, the block's port timing and the Vt report in `build/handoff`, then
+the checks of the LEF and the models, described in `doc/integration.rst`) and
 `make signoff`, which rebuilds everything to GDS and runs the sign-off
 command and the project's own checks.
 
@@ -147,6 +151,11 @@ command and the project's own checks.
   iteration, and with no change at all it stopped at 20% on a pin without
   access point (DRT-1231). Hold misses are therefore left open unless
   `ECO_ROUTING=1` (`runs/route_run2.rst`).
+- The Liberty models from `write_timing_model` give each stream output one
+  clock-to-output delay, from the longest path, and carry no OCV, so they
+  are optimistic for hold at the top by up to 268 ps at SS and 163 ps at FF
+  on `res_tvalid`; `scripts/liberty_compare` fails on them
+  (`doc/integration.rst`, `runs/handoff.rst`).
 - `extract_parasitics` drops the router's patch wires from the database in
   memory; a database written after it breaks minimum-area and enclosure
   rules by the thousand. The ECO stage extracts in a session of its own.
