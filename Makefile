@@ -143,7 +143,7 @@ final: $(STAMPS)/final.done
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_STEM ?= 6_final
 HANDOFF_RUN ?= the flow of this checkout in $(FLOW_WORK)
-HANDOFF_SESSION = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEM=$(HANDOFF_STEM) \
+HANDOFF_OPENROAD = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEM=$(HANDOFF_STEM) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl
 HANDOFF_FILES = lulo_sce.gds lulo_sce.lef lulo_sce.v lulo_sce_pg.v lulo_sce.spef \
 	lulo_sce_func.sdc lulo_sce_shift.sdc lulo_sce_slow.lib lulo_sce_fast.lib \
@@ -154,11 +154,11 @@ handoff: $(STAMPS)/final.done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS)/$(HANDOFF_STEM).gds $(HANDOFF_DIR)/lulo_sce.gds
-	HANDOFF_VIEW=layout $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_layout CORNERS=slow
-	HANDOFF_VIEW=sdc HANDOFF_MODE=func $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_func
-	HANDOFF_VIEW=sdc HANDOFF_MODE=shift $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_shift
-	HANDOFF_VIEW=timing $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
-	HANDOFF_VIEW=timing $(HANDOFF_SESSION) RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
+	HANDOFF_VIEW=layout $(HANDOFF_OPENROAD) RUN_LOG_NAME_STEM=handoff_layout CORNERS=slow
+	HANDOFF_VIEW=sdc HANDOFF_MODE=func $(HANDOFF_OPENROAD) RUN_LOG_NAME_STEM=handoff_func
+	HANDOFF_VIEW=sdc HANDOFF_MODE=shift $(HANDOFF_OPENROAD) RUN_LOG_NAME_STEM=handoff_shift
+	HANDOFF_VIEW=timing $(HANDOFF_OPENROAD) RUN_LOG_NAME_STEM=handoff_slow CORNERS=slow
+	HANDOFF_VIEW=timing $(HANDOFF_OPENROAD) RUN_LOG_NAME_STEM=handoff_fast CORNERS=fast
 	cp $(REPORTS)/handoff_ports_slow.txt $(HANDOFF_DIR)/lulo_sce_ports_slow.txt
 	cp $(REPORTS)/handoff_ports_fast.txt $(HANDOFF_DIR)/lulo_sce_ports_fast.txt
 	scripts/vt_mix $(RESULTS)/$(HANDOFF_STEM).odb > $(LOGS)/handoff_vt_mix.log 2>&1 || true

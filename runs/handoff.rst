@@ -169,7 +169,7 @@ What failed or went unchecked
 - Both Liberty models fail ``scripts/liberty_compare`` on clock-to-output.
 - The recovery after the tree left setup at -0.4 ps, and the routed block
   keeps the 0.64 ps hold miss at FF.
-- The records of this run were rebuilt from its logs and scratch sessions;
+- The records of this run were rebuilt from its logs and scratch OpenROAD runs;
   no flow run has yet written them itself.
 - The GDS is the run's ``6_final.gds``, copied; it was not checked again
   here. The netlists and SPEF were not simulated or read back.
