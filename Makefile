@@ -170,6 +170,8 @@ handoff: $(STAMPS)/final.done
 	cp $(REPORTS)/handoff_ports_slow.txt $(HANDOFF_DIR)/lulo_sce_ports_slow.txt
 	cp $(REPORTS)/handoff_ports_fast.txt $(HANDOFF_DIR)/lulo_sce_ports_fast.txt
 	scripts/vt_mix $(RESULTS)/$(HANDOFF_STEM).odb > $(LOGS)/handoff_vt_mix.log 2>&1 || true
+	tclsh flow/vt_record.tcl $(LOGS)/4_1_cts.log $(REPORTS)/vt_recovery_cts.txt
+	tclsh flow/vt_record.tcl $(LOGS)/5_3_eco.log $(REPORTS)/vt_recovery_route.txt
 	tclsh flow/vt_report.tcl '$(HANDOFF_RUN)' $(RESULTS)/$(HANDOFF_STEM).odb $(LOGS)/handoff_vt_mix.log \
 		$(REPORTS)/vt_recovery_cts.txt $(REPORTS)/vt_recovery_route.txt \
 		$(REPORTS)/handoff_timing_func.txt $(REPORTS)/handoff_timing_shift.txt > $(HANDOFF_DIR)/lulo_sce_vt.txt
