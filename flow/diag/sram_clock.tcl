@@ -11,10 +11,8 @@ foreach inst [$block getInsts] {
 }
 set total 0.0
 set count 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(DFF|SDF|ASYNC)} [[$inst getMaster] getName]]} continue
-    set pin [get_pins -quiet [$inst getName]/CLK]
-    if {$pin eq ""} continue
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[string match */macro/clk [get_full_name $pin]]} continue
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
     incr count
 }
