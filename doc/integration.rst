@@ -10,8 +10,10 @@ grid, clocking and timing plan in :doc:`spec`.
 
 Every figure below comes from the clean-checkout run of commit 2970765
 (``make signoff`` in a fresh clone, recorded in ``runs/route_run3.rst``), and
-each table names that run in its title. That run is not signed off (see Open
-items at the end). The figures will be replaced by those of the release run.
+each table names that run in its title. The release run of commit a2a6e70,
+which is signed off, changed the timing and clock figures; its figures are
+in ``runs/route_run4.rst`` and the README, and this page has not yet been
+brought up to them.
 
 Hand-off views
 --------------

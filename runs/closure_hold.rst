@@ -85,10 +85,18 @@ Fix
   largest loss measured, 19.2 ps.
 - The in0_lo branch is moved back in the ECO stage
   (:doc:`closure_sram_clock`), which gives its ``wd_in`` paths about 28 ps.
-- The ECO stage repairs what hold is left with buffers, routing only the
-  changed nets (:doc:`eco_routing`).
+- A routing ECO that adds hold buffers and routes only the changed nets was
+  under development beside the release run and is not part of the release
+  flow. The ECO stage still leaves hold misses open unless ``ECO_ROUTING=1``.
 - A stitch order that keeps each chain within one clock group was
   considered and not made: the groups are known only once the tree is
   built, after stitching.
 
-The result on the fourth run is in :doc:`route_run4`.
+Result
+------
+
+On the release run (:doc:`route_run4`) the repair after the tree inserted
+6,103 hold buffers (3,147 at 10 ps), and the extracted block met hold before
+the ECO (+7.7 ps at FF in the ECO session, +9.2 ps after the SRAM branches
+were moved back). Sign-off reads +10.24 ps at FF, +11.66 ps at TT and
++10.71 ps at SS, in both modes.

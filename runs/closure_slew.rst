@@ -52,4 +52,5 @@ After the tree, ``flow/cts_post.tcl`` runs ``repair_design -max_wire_length
 70`` before the timing repair, so that no wire longer than 70 um is left to
 a single driver. The slew margin after global routing stays at 15%.
 
-The result on the fourth run is in :doc:`route_run4`.
+On the release run (:doc:`route_run4`) the cut inserted 431 buffers in 396
+nets, and sign-off found no pin over the slew limit at any corner.

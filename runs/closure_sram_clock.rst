@@ -107,4 +107,8 @@ A fix at the source, with the delay stages kept together at the tap so that
 the long wire is driven by the branch's BUFx12f, was considered and not
 made: it changes every branch and needs a full run to judge.
 
-The result on the fourth run is in :doc:`route_run4`.
+On the release run (:doc:`route_run4`) routing left in0_lo at 24.6 ps and
+l1_hi at 71.5 ps. The ECO moved in0_lo to 31.8 ps with one swap, and l1_hi
+to 56.3 ps, after which its branch had no slower Vt left. The own clock
+report then passed at SS, TT and FF, with the SRAMs 39.8, 39.3 and 38.2 ps
+early on average.

@@ -162,3 +162,21 @@ Area is standard cells without taps plus macros, in um2.
      - not run
      - 7,921.0 cells
      - :doc:`handoff`
+   * - Release run of a2a6e70 (hold margin 20 ps, wires cut at 70 um, slow library copy), detailed route killed by the out-of-memory killer
+     - third iteration of detailed route
+     - -1.1 (global route)
+     - -2.6 (global route)
+     -
+     - 0 (global route)
+     - 636 after the second iteration
+     - 15,780 (cells and macros, global route)
+     - :doc:`route_run4`
+   * - Same, detailed route restarted, ECO with SRAM clock branches, final stage, sign-off
+     - GDS, sign-off run, hand-off
+     - +4.11 (sign-off, SS)
+     - 0
+     - +10.24 (FF, sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration; 0 at sign-off
+     - 8,177.2 cells (sign-off)
+     - :doc:`route_run4`
