@@ -26,7 +26,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tc
 PLACE_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/vt_recover.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = flow/eco.tcl flow/vt_recover.tcl flow/check_wires.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_route.tcl flow/vt_recover.tcl flow/check_wires.tcl
 FINAL_INPUTS = flow/final_pre.tcl
 
 # A stage reruns when the hash of its inputs, its section of flow/config.mk or
@@ -39,7 +39,7 @@ config_section = awk -v want=',$(1),' '/^\# ($(SECTIONS))$$/ { section = substr(
 
 define stage_hash
 	@mkdir -p $(STAMPS)
-	@{ echo '$(DONT_USE) $(FLOW_OVERRIDES)'; $(call config_section,$(4)); cat $(1) $(2) /dev/null; } | sha256sum > $@.new
+	@{ echo '$(DONT_USE) $(FLOW_OVERRIDES)$(if $(5), $(5))'; $(call config_section,$(4)); cat $(1) $(2) /dev/null; } | sha256sum > $@.new
 	@if [ ! -f $(3) ] || ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi
 endef
 
@@ -62,7 +62,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,$(ROUTE_INPUTS),$(RESULTS)/5_2_route.odb,Routing)
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stage_hash,$<,$(ECO_INPUTS),$(RESULTS)/5_route.odb,Routing)
+	$(call stage_hash,$<,$(ECO_INPUTS),$(RESULTS)/5_route.odb,Routing,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,Final report)
@@ -101,21 +101,38 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	touch $@
 
-# Detailed routing ends at 5_2_route.odb. The ECO stage repairs what timing
-# the extracted block still misses, recovers leakage by Vt swaps, fills, and
-# writes 5_route.odb, which the final stage reads.
+# Detailed routing ends at 5_2_route.odb. The ECO stage repairs what setup
+# the extracted block still misses, recovers leakage by Vt swaps, buffers
+# hold misses and routes their nets alone, fills, and writes 5_route.odb,
+# which the final stage reads. Endpoints with less hold slack than
+# ECO_HOLD_MARGIN (ps) get a buffer; a margin above zero also serves to try
+# the routing ECO on a block without misses. What the extracted result
+# still misses is buffered again, in up to ECO_HOLD_ROUNDS rounds in all.
+ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_ROUNDS ?= 3
+export ECO_HOLD_MARGIN
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	rm -f $@
 	$(ORFS) do-5_1_grt do-5_2_route
 	touch $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $@
+	rm -f $@ $(LOGS)/5_3_eco_check_*.log $(LOGS)/5_3_eco_hold_*.log
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	CHECK_WIRES_BEFORE=$(RESULTS)/5_2_route.odb CHECK_WIRES_AFTER=$(RESULTS)/5_route.odb \
 		openroad -no_init -no_splash -exit flow/check_wires.tcl 2>&1 | tee $(LOGS)/5_3_eco_wires.log
 	grep -q '^PASS' $(LOGS)/5_3_eco_wires.log
+	ECO_STEP=check $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check
+	for round in $(wordlist 2,$(ECO_HOLD_ROUNDS),1 2 3 4 5); do \
+		grep -q FLW-0937 $(LOGS)/5_3_eco_check.log || break; \
+		mv $(LOGS)/5_3_eco_check.log $(LOGS)/5_3_eco_check_$$((round - 1)).log; \
+		ECO_STEP=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_hold_$$round || exit 1; \
+		CHECK_WIRES_BEFORE=$(RESULTS)/5_2_route.odb CHECK_WIRES_AFTER=$(RESULTS)/5_route.odb \
+			openroad -no_init -no_splash -exit flow/check_wires.tcl 2>&1 | tee $(LOGS)/5_3_eco_wires.log; \
+		grep -q '^PASS' $(LOGS)/5_3_eco_wires.log || exit 1; \
+		ECO_STEP=check $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check || exit 1; \
+	done
 	$(ORFS) do-5_route.sdc
 	touch $@
 

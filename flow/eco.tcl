@@ -1,26 +1,86 @@
 # ECO on the routed database
 #
-# Runs in two sessions. With ECO_STEP=extract the first extracts the
+# Runs in sessions of its own. With ECO_STEP=extract the first extracts the
 # detailed-routed block and writes its SPEF, and nothing else. The second
-# reads the block and that SPEF, repairs what is left of setup at the slow
-# and fast corners by Vt swaps, which keep every pin shape and need no new
-# routing, recovers leakage by Vt swaps, places fill and writes the flow's
-# 5_route.odb. extract_parasitics drops the router's patch wires from the
-# database in memory, so the session that writes the database never
-# extracts. Hold repair needs buffers and incremental routing, which runs
-# only with ECO_ROUTING=1.
+# reads the block and that SPEF, repairs what is left of setup by Vt swaps,
+# recovers leakage by Vt swaps, buffers the hold misses and routes only the
+# nets that the buffers changed, places fill and writes the flow's
+# 5_route.odb. With ECO_STEP=check a third session extracts that result,
+# reports its timing and warns (FLW-0937) of hold misses left. A rerouted
+# net can come out faster than it was, so ECO_STEP=hold then buffers those
+# again on 5_route.odb and its extraction. extract_parasitics drops the
+# router's patch wires from the database in memory, so the session that
+# writes the database never extracts.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set spef $::env(RESULTS_DIR)/5_eco.spef
+set hold_list $::env(REPORTS_DIR)/5_eco_hold.txt
+# vt_recover.tcl has a hold_margin of its own.
+set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
-if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+if {$step eq "extract"} {
+  load_design 5_2_route.odb 5_1_grt.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   exit
 }
 
+proc summary {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  utl::info FLW 920 [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
+    [expr {1e12 * $setup}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * $hold}]]
+  return [list $setup $hold]
+}
+
+# Timing of the result, extracted in a session of its own
+if {$step eq "check"} {
+  load_design 5_route.odb 5_1_grt.sdc
+  set ::clock_tree_built 1
+  read_sdc $::env(LULO_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set result_spef $::env(RESULTS_DIR)/5_route.spef
+  write_spef $result_spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $result_spef
+  }
+  summary "result, extracted"
+  if {[file exists $hold_list]} {
+    set channel [open $hold_list]
+    foreach line [split [read $channel] \n] {
+      if {[llength $line] != 3} {
+        continue
+      }
+      lassign $line endpoint buffer before
+      set pin [get_pins $endpoint]
+      foreach corner $::env(CORNERS) {
+        set hold [[lindex [find_timing_paths -path_delay min -to $pin -corner $corner] 0] slack]
+        set setup [[lindex [find_timing_paths -path_delay max -to $pin -corner $corner] 0] slack]
+        utl::info FLW 931 [format "ECO hold buffer %s at %s, %s: hold %.2f ps (%.2f before), setup %.1f ps" \
+          $buffer $endpoint $corner [expr {1e12 * $hold}] $before [expr {1e12 * $setup}]]
+      }
+    }
+    close $channel
+  }
+  report_checks -path_delay min -group_path_count 5 -format end
+  set misses [llength [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $eco_hold_margin]]
+  if {$misses} {
+    utl::warn FLW 937 "ECO result: $misses endpoints below the hold margin of $eco_hold_margin ps"
+  }
+  exit
+}
+
+if {$step eq "hold"} {
+  load_design 5_route.odb 5_1_grt.sdc
+  set spef $::env(RESULTS_DIR)/5_route.spef
+  remove_fillers
+} else {
+  load_design 5_2_route.odb 5_1_grt.sdc
+}
 set ::clock_tree_built 1
 read_sdc $::env(LULO_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -36,195 +96,117 @@ proc reread {} {
   }
 }
 
-proc summary {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  utl::info FLW 920 [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label \
-    [expr {1e12 * $setup}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] [expr {1e12 * $hold}]]
-  return [list $setup $hold]
-}
-
 reread
 lassign [summary "before"] setup hold
 
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3.0}]
-# The main routing runs into its stubborn-tile iterations, about 30 minutes
-# each on this block, after five or six; the ECO's routing stops before them.
-set eco_route_iterations [expr {[info exists ::env(ECO_ROUTE_END_ITERATION)] ? $::env(ECO_ROUTE_END_ITERATION) : 3}]
+# Setup and leakage, on the first round only
+if {$step eq "repair"} {
+  set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
 
-# Setup: Vt swaps only, which keep every footprint and pin shape, so the
-# routing stands as it is. The swaps are made here cell by cell along the
-# failing paths. repair_timing restricted to Vt swaps stopped on signal 11
-# outside the incremental global router, and inside it the router removed
-# the wires of seven nets that the repair had not changed (runs/route_run2.rst).
-proc faster_master {name} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-    if {[string match *$from $name]} {
-      return [string range $name 0 end-[string length $from]]$to
+  # Setup: Vt swaps only, which keep every footprint and pin shape, so the
+  # routing stands as it is. The swaps are made here cell by cell along the
+  # failing paths. repair_timing restricted to Vt swaps stopped on signal 11
+  # outside the incremental global router, and inside it the router removed
+  # the wires of seven nets that the repair had not changed (runs/route_run2.rst).
+  proc faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+      if {[string match *$from $name]} {
+        return [string range $name 0 end-[string length $from]]$to
+      }
     }
+    return ""
   }
-  return ""
-}
 
-proc hold_tns {} {
-  return [sta::total_negative_slack_cmd min]
-}
+  proc hold_tns {} {
+    return [sta::total_negative_slack_cmd min]
+  }
 
-proc vt_setup_repair {margin_ps rounds} {
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set swaps 0
-  for {set round 1} {$round <= $rounds} {incr round} {
-    reread
-    # Hold is taken before the paths are found: a later hold search
-    # invalidates the path objects (signal 11).
-    set hold_before [hold_tns]
-    set ends [find_timing_paths -path_delay max -group_path_count 200 \
-      -endpoint_path_count 1 -slack_max $margin_ps]
-    if {[llength $ends] == 0} {
-      break
-    }
-    # The cells are gathered first: a swap invalidates the path objects.
-    set candidates {}
-    foreach end $ends {
-      # The pins run back from the endpoint through the data path to the
-      # launching register and on into its clock path, which stays as built.
-      foreach pin [[$end path] pins] {
-        # Ports have no instance here (sta_to_db_pin on a port crashed).
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL"} {
+  proc vt_setup_repair {margin_ps rounds} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+      reread
+      # Hold is taken before the paths are found: a later hold search
+      # invalidates the path objects (signal 11).
+      set hold_before [hold_tns]
+      set ends [find_timing_paths -path_delay max -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $margin_ps]
+      if {[llength $ends] == 0} {
+        break
+      }
+      # The cells are gathered first: a swap invalidates the path objects.
+      set candidates {}
+      foreach end $ends {
+        # The pins run back from the endpoint through the data path to the
+        # launching register and on into its clock path, which stays as built.
+        foreach pin [[$end path] pins] {
+          # Ports have no instance here (sta_to_db_pin on a port crashed).
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          if {$inst eq "NULL"} {
+            continue
+          }
+          set mterm [lindex [split [get_property $pin full_name] /] end]
+          set iterm [$inst findITerm $mterm]
+          if {$iterm eq "NULL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            break
+          }
+          # Hold buffers stay as they are.
+          if {![string match hold* [lindex [split [$inst getName] /] end]]} {
+            dict set candidates $inst 1
+          }
+        }
+      }
+      set changed {}
+      foreach inst [dict keys $candidates] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
           continue
         }
-        set mterm [lindex [split [get_property $pin full_name] /] end]
-        set iterm [$inst findITerm $mterm]
-        if {$iterm eq "NULL"} {
+        set target [faster_master [$master getName]]
+        if {$target eq ""} {
           continue
         }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-          break
+        set new [$db findMaster $target]
+        if {$new eq "NULL"} {
+          continue
         }
-        # Hold buffers stay as they are.
-        if {![string match hold* [lindex [split [$inst getName] /] end]]} {
-          dict set candidates $inst 1
-        }
+        dict set changed $inst $master
+        $inst swapMaster $new
       }
-    }
-    set changed {}
-    foreach inst [dict keys $candidates] {
-      set master [$inst getMaster]
-      if {[$master isBlock]} {
-        continue
-      }
-      set target [faster_master [$master getName]]
-      if {$target eq ""} {
-        continue
-      }
-      set new [$db findMaster $target]
-      if {$new eq "NULL"} {
-        continue
-      }
-      dict set changed $inst $master
-      $inst swapMaster $new
-    }
-    if {[dict size $changed] == 0} {
-      break
-    }
-    reread
-    # A faster cell can take hold below where it stood; the round is then
-    # taken back and the repair ends.
-    set hold_after [hold_tns]
-    if {$hold_after < $hold_before - 1e-13} {
-      dict for {inst master} $changed {
-        $inst swapMaster $master
+      if {[dict size $changed] == 0} {
+        break
       }
       reread
-      utl::info FLW 925 [format "ECO setup round %d taken back: hold TNS would fall from %.1f to %.1f ps" \
-        $round [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
-      break
-    }
-    incr swaps [dict size $changed]
-    summary "setup round $round, [dict size $changed] Vt swaps"
-  }
-  return $swaps
-}
-
-if {$setup < 1e-12 * $setup_margin} {
-  set swaps [vt_setup_repair $setup_margin 6]
-  reread
-  summary "after $swaps Vt swaps for setup"
-}
-
-# Hold needs new buffers and so new routing. On this block the incremental
-# detailed route after global_route -end_incremental started from over
-# 550,000 violations for four hold buffers (runs/route_run2.rst), so the
-# routing ECO runs only when ECO_ROUTING is 1, and otherwise the hold misses
-# are reported and left open.
-set eco_routing [expr {[info exists ::env(ECO_ROUTING)] ? $::env(ECO_ROUTING) : 0}]
-reread
-lassign [summary "before hold repair"] setup hold
-if {$hold < 1e-12 * $hold_margin && !$eco_routing} {
-  utl::warn FLW 922 "ECO: hold misses left open, routing ECO off"
-  report_checks -path_delay min -group_path_count 10 -format end
-} elseif {$hold < 1e-12 * $hold_margin} {
-  # Cells present now keep their places; only new and resized ones move.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # Routing layers and adjustments as in the global route stage
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -verbose
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend touched $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  utl::info FLW 921 "ECO: [llength $touched] new or resized cells"
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  # Wires of every net on a new or moved cell are routed again
-  set nets [dict create]
-  foreach inst $touched {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
+      # A faster cell can take hold below where it stood; the round is then
+      # taken back and the repair ends.
+      set hold_after [hold_tns]
+      if {$hold_after < $hold_before - 1e-13} {
+        dict for {inst master} $changed {
+          $inst swapMaster $master
+        }
+        reread
+        utl::info FLW 925 [format "ECO setup round %d taken back: hold TNS would fall from %.1f to %.1f ps" \
+          $round [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
+        break
       }
+      incr swaps [dict size $changed]
+      summary "setup round $round, [dict size $changed] Vt swaps"
     }
+    return $swaps
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -droute_end_iter $eco_route_iterations -verbose 1
-  global_connect
-  # The SPEF no longer matches the new wires, and this session does not
-  # extract (it would drop the patch wires): leakage recovery is left out,
-  # and the final stage's extraction gives the timing.
-  set eco_rerouted 1
-  utl::warn FLW 927 "ECO: routing changed; leakage recovery skipped, timing comes from the final stage"
-}
 
-# Leakage recovery on the routed block: Vt only
-if {![info exists eco_rerouted]} {
+  if {$setup < 1e-12 * $setup_margin} {
+    set swaps [vt_setup_repair $setup_margin 6]
+    reread
+    summary "after $swaps Vt swaps for setup"
+  }
+
+  # Leakage recovery on the routed block: Vt only
   set ::env(VT_RECOVERY_SPEF) $spef
   set ::env(VT_RECOVERY_DOWNSIZE) 0
   set ::env(VT_RECOVERY_SETUP_MARGIN) 3.0
@@ -232,8 +214,88 @@ if {![info exists eco_rerouted]} {
   set ::env(VT_RECOVERY_OUTPUT) none
   set ::env(VT_RECOVERY_STRICT) 0
   source $::env(LULO_FLOW_DIR)/vt_recover.tcl
+  reread
   summary "after leakage recovery"
 }
+
+# Hold: one delay buffer in front of each endpoint that misses by more than
+# the margin, placed at the net's driver so that the endpoint keeps the slew
+# of the long wire and its hold time. Endpoints with less setup slack than
+# the buffer costs at the slow corner are reported and left alone.
+set hold_buffer BUFx2_ASAP7_75t_R
+set setup_guard 40.0
+set ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+  lappend ends [list [get_full_name [$path pin]] [$path slack]]
+}
+set endpoints {}
+foreach item $ends {
+  lassign $item name slack
+  set setup [[lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0] slack]
+  if {$setup < 1e-12 * $setup_guard} {
+    utl::warn FLW 932 [format "ECO: hold at %s (%.2f ps) left open, setup slack %.1f ps" $name [expr {1e12 * $slack}] [expr {1e12 * $setup}]]
+  } else {
+    lappend endpoints [list $name $slack]
+  }
+}
+utl::info FLW 921 "ECO: [llength $endpoints] endpoints below the hold margin of $eco_hold_margin ps get a buffer"
+
+set channel [open $hold_list [expr {$step eq "hold" ? "a" : "w"}]]
+if {[llength $endpoints]} {
+  # Cells present now keep their places; only the new buffers move. The
+  # placement status is set before the incremental global router starts,
+  # so that it sees no change on those cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  set buffers {}
+  foreach item $endpoints {
+    lassign $item name slack
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    set box [expr {$driver eq "NULL" ? [$iterm getBBox] : [$driver getBBox]}]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    lappend buffers $buffer
+    puts $channel [list $name [$buffer getName] [format %.2f [expr {1e12 * $slack}]]]
+    utl::info FLW 922 [format "ECO: %s before %s (hold %.2f ps)" [$buffer getName] $name [expr {1e12 * $slack}]]
+  }
+  detailed_placement
+
+  # The nets of the new buffers lose their wires and get new guides.
+  set eco_nets [dict create]
+  foreach buffer $buffers {
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set eco_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $eco_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  source $::env(LULO_FLOW_DIR)/eco_route.tcl
+}
+close $channel
 
 # Fill
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
