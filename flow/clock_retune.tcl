@@ -91,7 +91,7 @@ proc clock_retune::run {reread} {
         foreach macro $macros {
             set early [expr {$mean - [get_property [get_pins [$macro getName]/clk] arrival_max_rise]}]
             if {$round == 1} {
-                utl::info FLW 930 [format "SRAM %s clock %.1f ps before the register mean" [$macro getName] $early]
+                utl::info FLW 940 [format "SRAM %s clock %.1f ps before the register mean" [$macro getName] $early]
             }
             if {[dict exists $stuck $macro]} {
                 continue
@@ -115,14 +115,14 @@ proc clock_retune::run {reread} {
                     $inst swapMaster $master
                     incr swaps
                     set done 1
-                    utl::info FLW 931 [format "SRAM %s at %.1f ps: %s to %s" [$macro getName] $early \
+                    utl::info FLW 941 [format "SRAM %s at %.1f ps: %s to %s" [$macro getName] $early \
                         [$inst getName] [$master getName]]
                     break
                 }
             }
             if {!$done} {
                 dict set stuck $macro 1
-                utl::warn FLW 932 [format "SRAM %s at %.1f ps: no Vt swap left on its branch" [$macro getName] $early]
+                utl::warn FLW 942 [format "SRAM %s at %.1f ps: no Vt swap left on its branch" [$macro getName] $early]
             }
         }
         $reread
@@ -130,7 +130,7 @@ proc clock_retune::run {reread} {
     set mean [register_mean $macros]
     foreach macro $macros {
         set early [expr {$mean - [get_property [get_pins [$macro getName]/clk] arrival_max_rise]}]
-        utl::info FLW 933 [format "SRAM %s clock %.1f ps before the register mean after %d swaps" \
+        utl::info FLW 943 [format "SRAM %s clock %.1f ps before the register mean after %d swaps" \
             [$macro getName] $early $swaps]
     }
     read_sdc $::env(LULO_FLOW_SDC)

@@ -85,9 +85,10 @@ Fix
   largest loss measured, 19.2 ps.
 - The in0_lo branch is moved back in the ECO stage
   (:doc:`closure_sram_clock`), which gives its ``wd_in`` paths about 28 ps.
-- A routing ECO that adds hold buffers and routes only the changed nets was
-  under development beside the release run and is not part of the release
-  flow. The ECO stage still leaves hold misses open unless ``ECO_ROUTING=1``.
+- A routing ECO that buffers hold misses on the routed block and routes only
+  the changed nets, every other net held, was developed beside the release
+  run (:doc:`eco_routing`) and merged into the ECO stage after it. The
+  release run needed no hold buffer after routing.
 - A stitch order that keeps each chain within one clock group was
   considered and not made: the groups are known only once the tree is
   built, after stitching.

@@ -89,7 +89,9 @@ Fix
 ---
 
 ``flow/clock_retune.tcl`` runs in the ECO stage on the extracted block,
-before the setup repair. It reads each SRAM offset at the slow corner with
+before the setup repair (its messages are FLW-0940 to FLW-0943 since the
+routing ECO was merged; the runs below printed them as FLW-0930 to
+FLW-0933). It reads each SRAM offset at the slow corner with
 derates off, and for a branch outside 25 to 55 ps (inside the 20 to 60 ps
 window, to leave room at TT and FF) it swaps one buffer of that branch a
 round to a faster or slower Vt, nearest the tap first, and reads the SPEF

@@ -180,3 +180,48 @@ Area is standard cells without taps plus macros, in um2.
      - 0 after the seventh iteration; 0 at sign-off
      - 8,177.2 cells (sign-off)
      - :doc:`route_run4`
+   * - Routing ECO on the detailed route of 2970765, first attempt: incremental detailed route of 3 hold buffers
+     - ECO detailed route, stopped at 80% of its first iteration (54 min, 20.9 GB)
+     - +3.4 (extracted, before the ECO)
+     - 0
+     - -0.6 (extracted, before the ECO)
+     -
+     - 583 at 80% of the first iteration
+     -
+     - :doc:`eco_routing`
+   * - Same, second attempt: guides for one changed net only, stored access points
+     - ECO detailed route, stopped at 50% of its first iteration (26 min, 18.7 GB)
+     -
+     -
+     -
+     -
+     - 298 at 50% of the first iteration
+     -
+     - :doc:`eco_routing`
+   * - Same, third attempt: every other net held as a special net, 3 hold buffers
+     - ECO detailed route of 6 nets in 2 min 58 s; all other nets keep their wires
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - :doc:`eco_routing`
+   * - ECO stage with a hold margin of 2 ps (7 + 1 buffers), data of 2970765
+     - ECO, two rounds of hold buffers, extracted
+     - +1.8 (extracted, flow constraints)
+     - 0
+     - +2.2 (extracted, flow constraints)
+     -
+     - 0 (router)
+     -
+     - :doc:`eco_routing`
+   * - ECO stage, default margin of 0 ps (2 + 1 buffers), data of 2970765
+     - ECO, two rounds of hold buffers, extracted
+     - +1.9 (extracted, flow constraints)
+     - 0
+     - +1.0 (extracted, flow constraints)
+     -
+     - 0 (router)
+     -
+     - :doc:`eco_routing`

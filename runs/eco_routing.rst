@@ -1,0 +1,326 @@
+Routing ECO on the routed block
+===============================
+
+The ECO stage now buffers hold misses on the detailed-routed block and
+routes only the nets that the buffers change; every other net keeps its
+wires. All runs below used the detailed route of the clean-checkout run of
+2970765 (:doc:`route_run3`, ``5_2_route.odb``, 64,673 instances, 62,636
+routed nets) and its extraction, copied into a scratch build folder, on 4
+threads. Before the ECO the extracted block met setup at SS and missed hold
+at FF on three endpoints (flow constraints, ``scan_en`` free)::
+
+   [INFO FLW-0920] ECO before: setup WNS 3.4 ps, TNS 0.0 ps, hold WNS -0.6 ps
+   compute/result_port/entry[2].content[42]$_DFF_P_/SI   -0.64
+   compute/buffers/in0_lo/macro/wd_in[5]                  -0.49
+   apb_regs/bias_word[2].value[5]$_DFF_P_/SI              -0.10   (pclk)
+
+Each attempt inserted the same ``BUFx2_ASAP7_75t_R`` in front of the three
+endpoints with ``insert_buffer -load_pins``, placed at the net's driver.
+``detailed_placement`` ran with every other cell ``LOCKED`` and moved the
+three buffers by 2.6 um in all. The wires of the six nets on the buffers were
+destroyed, and ``global_route -start_incremental`` / ``-end_incremental``
+gave them new guides.
+
+First attempt: incremental detailed route
+-----------------------------------------
+
+``detailed_route -droute_end_iter 3`` on that database, as the closing notes
+describe it. The router ran pin access on every cell, assigned tracks for
+all 493,163 guides and then routed the whole block again in its first
+iteration::
+
+   [INFO DRT-0267] cpu time = 00:42:57, elapsed time = 00:10:45, memory = 2856.33 (MB)
+   [INFO DRT-0184] Done with 229894 vertical wires in 7 frboxes and 155546 horizontal wires in 6 frboxes.
+       Completing 20% with 0 violations.
+       elapsed time = 00:09:46, memory = 16756.34 (MB).
+       Completing 80% with 583 violations.
+       elapsed time = 00:38:06, memory = 19929.43 (MB).
+
+We stopped it there, 54 minutes in, at 20.9 GB resident, over the memory
+allowed for the run. The first iteration rips up every net in each worker's
+box, so a new session's ``detailed_route`` costs a first detailed route
+whatever the change (96 minutes on 10 threads, :doc:`route_run3`). DRT-1231
+was not reached.
+
+Second attempt: guides for the changed net only
+-----------------------------------------------
+
+A probe of the same idea with one net: ``clearGuides`` on every other net,
+the net's wire destroyed, and ``detailed_route -no_pin_access``, which reads
+the access points that the database holds instead of running pin access.
+Pin access and track assignment shrank to seconds::
+
+   [INFO DRT-0157] Number of guides:     6
+   [INFO DRT-0184] Done with 2 vertical wires in 7 frboxes and 2 horizontal wires in 6 frboxes.
+
+but the first iteration again went through every worker and routed every
+net with wires in it, guides or none::
+
+       Completing 50% with 298 violations.
+       elapsed time = 00:24:25, memory = 17855.60 (MB).
+
+Stopped after 26 minutes at 18.7 GB.
+
+Third attempt: every other net held as a special net
+----------------------------------------------------
+
+The method of the closing notes, done on the database in memory
+(``flow/eco_route.tcl``). Each routed net but the ECO nets gets its wire
+copied into special wires (segments with their width and extensions, vias,
+and the router's patches read from the raw wire encoding), its own wire
+detached, its pins disconnected and the net marked special. The router then
+sees those shapes as fixed and routes the ECO nets alone. Afterwards each
+held net gets back its wire, pins, access points and guides. These runs
+failed on the way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool lines
+     - Cause
+     - Fix
+   * - ``Assertion '__n < this->size()' failed`` in ``GuideProcessor::coverPins``
+     - the new buffers have no access points, and pin access is not run
+     - copy the access points of a routed cell of the same master and
+       orientation at the same offset from the M1 to M3 tracks (four classes
+       of ``BUFx2_ASAP7_75t_R``, 1,089 to 1,138 cells each, one access
+       pattern each); an offset over all layers found no twin for one buffer
+   * - ``[ERROR DRT-0053] updateGCWorker cannot find frNet in DRWorker``,
+       repeated, with 47 GB resident (killed)
+     - the router routes the pins of a special net; with the wires kept as
+       regular wires of the special nets, and again with them copied to
+       special wires
+     - disconnect the held nets' pins for the run
+   * - Signal 11 in ``TopLayerBTermHandler::processBTermsAboveTopLayer``
+     - port terminals disconnected as well
+     - leave ports connected
+   * - ``[ERROR DRT-0222] Pin luma_tdata[31] is not visited by any guide``
+     - a held net with a port keeps its guides but has no other pin
+     - clear and restore the guides of held nets with ports
+   * - (after the run) 9 of 199,285 signal pins with access points
+     - the router clears the access points of pins without a net
+     - keep and restore them
+
+The run that passed, on the three buffers::
+
+   [INFO DRT-0157] Number of guides:     493163
+   [INFO DRT-0184] Done with 21 vertical wires in 7 frboxes and 17 horizontal wires in 6 frboxes.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0267] cpu time = 00:04:40, elapsed time = 00:01:19, memory = 5839.17 (MB), peak = 6373.35 (MB)
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 00:09:50, elapsed time = 00:02:44, memory = 5909.98 (MB), peak = 6522.31 (MB)
+
+   PASS: 62633 routed nets keep their wires unchanged (0 of them written anew with the same shapes),
+   6 nets changed by the ECO are routed: compute/buffers/in0_lo/eco_hold_net_7959, compute/buffers/net6922,
+   eco_hold_net_7958, eco_hold_net_7960, net4374, scan_input_7
+
+The router's own iterations still go over the whole block, but with nothing
+to route in most workers they take about 80 s each. The session took 6
+minutes, the routing 2 minutes 58 seconds, at 6.7 GB.
+
+``flow/check_wires.tcl`` now compares the wires of every net that the ECO
+did not change, not only their presence: equal raw encoding, or else equal
+sorted shapes. A net counts as changed when it is new, its pins differ, or
+one of its cells moved or took another footprint (a Vt swap keeps it). It
+also fails on any net of two or more pins without wires. On a copy of the
+result with the wires of two nets swapped and one net's wire destroyed it
+fails as it should::
+
+   FAIL: 1 routed nets lost their wires: clknet_1_1__leaf_compute\/sequencer\/queue0_clk
+   FAIL: 2 nets that the ECO did not change have other wires: clknet_1_0__leaf_compute\/sequencer\/result_index_clk, net6628
+   FAIL: 1 nets of two or more pins have no wires: clknet_1_1__leaf_compute\/sequencer\/queue0_clk
+
+The router's checker (``drt::check_drc``) was also run on the result and on
+the detailed route, in a box round each ECO net's guides with 3 um around
+it (the whole block did not fit in memory, 25.7 GB). The six boxes held 60
+markers before and 59 after, all but one on nets that the ECO left alone
+(M2 and M3 spacing and end-of-line markers that the detailed route's own
+count of 0 did not include). The ECO removed a corner-spacing marker on
+``net4374`` and added one of the same kind between the new via on
+``eco_hold_net_7960`` and ``scan_input_3``::
+
+   violation type: Corner Spacing
+     srcs: net:scan_input_3 net:eco_hold_net_7960
+     bbox = (102.6180, 141.5810) - (102.6360, 141.5830) on Layer M3
+
+In the flow
+-----------
+
+The ECO stage (``make eco``) now runs: extraction in its own session; Vt
+swaps for setup and leakage recovery, as before; one buffer for each
+endpoint whose hold slack is below ``ECO_HOLD_MARGIN`` (0 ps by default) and
+whose setup slack is at least 40 ps; the routing above; fill; and then
+``flow/check_wires.tcl`` and an extraction of the result in a session of its
+own, which reports each buffered endpoint and warns (FLW-0937) of any hold
+miss left. A rerouted net can come out faster than it was, so a miss left
+is buffered again on ``5_route.odb``, up to ``ECO_HOLD_ROUNDS`` (3) rounds in
+all. The stage stops if the router leaves a violation or an unrouted ECO
+net.
+
+Two faults were found in the first runs of the stage. The leakage recovery
+swaps Vt after routing, and a swapped cell keeps the access points of its
+former master, so the search for a twin found two access patterns for one
+class (FLW-0933); a cell now counts as a twin only if its access points
+belong to its own master. And ``flow/vt_recover.tcl`` sets a global
+``hold_margin`` of 2.0 ps, which replaced the stage's margin of 0 in the
+session, so that run buffered every endpoint under 2 ps. We kept that run as
+the demonstration with a margin, since it also buffers the ``in0_lo``
+write-data pin, whose slack the leakage recovery had taken from -0.49 to
++1.59 ps; the stage's variable now has a name of its own.
+
+Run with a margin of 2 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven buffers in the first round, one more in the second::
+
+   [INFO FLW-0921] ECO: 7 endpoints below the hold margin of 2.0 ps get a buffer
+   [INFO FLW-0936] ECO: access points of 9 cells taken from routed twins
+   [INFO FLW-0923] ECO: 14 nets to route, 62629 routed nets held
+   [INFO DRT-0199]   Number of violations = 86.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 14 nets unrouted, 0 antenna violations, 367 s
+   PASS: 62629 routed nets keep their wires unchanged (0 of them written anew with the same shapes), 14 nets changed by the ECO are routed: ...
+   [INFO FLW-0920] ECO result, extracted: setup WNS 3.4 ps, TNS 0.0 ps, hold WNS -4.7 ps
+   [WARNING FLW-0937] ECO result: 1 endpoints below the hold margin of 0 ps
+   [INFO FLW-0922] ECO: eco_hold_7966 before apb_regs/bias_word[2].value[5]$_DFF_P_/SI (hold -4.72 ps)
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 2 nets unrouted, 0 antenna violations, 229 s
+   PASS: 62629 routed nets keep their wires unchanged (0 of them written anew with the same shapes), 15 nets changed by the ECO are routed: ...
+   [INFO FLW-0920] ECO result, extracted: setup WNS 1.8 ps, TNS 0.0 ps, hold WNS 2.2 ps
+
+The scan input of ``apb_regs/bias_word[2].value[5]`` got worse with its
+first buffer. Its net runs about 100 um from ``scan_input_buffer_7``. Routed
+again on M5, the wire's delay fell from 30.6 to 15.8 ps and the slew at the
+flop from 106 to 64 ps, which raised the flop's hold time from -4.6 to
+-1.1 ps. The second buffer, placed at the first, made up for it. The same
+long net, routed again beside ``place2532``, added 0.38 fF to that net and
+took setup on ``compute/requant/hold_bias[15]`` from 3.5 to 1.8 ps.
+
+.. list-table:: Hold at FF, extracted (flow constraints)
+   :header-rows: 1
+
+   * - Endpoint
+     - Before
+     - After
+   * - ``compute/result_port/entry[2].content[42]`` SI
+     - -0.64
+     - +10.99
+   * - ``compute/buffers/in0_lo/macro/wd_in[5]``
+     - +1.59 (-0.49 before leakage recovery)
+     - +23.66
+   * - ``compute/result_port/entry[3].content[53]`` SI
+     - +1.04
+     - +12.42
+   * - ``apb_regs/bias_word[2].value[5]`` SI
+     - -0.10
+     - -4.72 after the first round, +3.37 after the second
+   * - ``apb_regs/scale_word[5].value[30]`` D
+     - +1.14
+     - +26.32
+   * - ``apb_regs/scale_word[5].value[28]`` D
+     - +1.49
+     - +24.94
+   * - ``apb_regs/bias_word[21].value[11]`` D
+     - +1.89
+     - +12.42
+   * - Whole block, hold WNS (SS and FF)
+     - -0.64
+     - +2.2
+   * - Whole block, setup WNS at SS
+     - +3.4
+     - +1.8
+
+The buffered endpoints keep at least 618 ps of setup slack at SS.
+
+Default run
+~~~~~~~~~~~
+
+``make eco`` with the default margin of 0 ps, after the fix of the margin's
+name, buffered the two misses that the leakage recovery had left and then
+the scan input once more::
+
+   [INFO FLW-0921] ECO: 2 endpoints below the hold margin of 0 ps get a buffer
+   [INFO FLW-0922] ECO: eco_hold_7959 before compute/result_port/entry[2].content[42]$_DFF_P_/SI (hold -0.64 ps)
+   [INFO FLW-0922] ECO: eco_hold_7960 before apb_regs/bias_word[2].value[5]$_DFF_P_/SI (hold -0.10 ps)
+   [INFO FLW-0923] ECO: 4 nets to route, 62634 routed nets held
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 4 nets unrouted, 0 antenna violations, 230 s
+   [INFO FLW-0920] ECO result, extracted: setup WNS 3.5 ps, TNS 0.0 ps, hold WNS -4.8 ps
+   [WARNING FLW-0937] ECO result: 1 endpoints below the hold margin of 0 ps
+   [INFO FLW-0922] ECO: eco_hold_7961 before apb_regs/bias_word[2].value[5]$_DFF_P_/SI (hold -4.79 ps)
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 2 nets unrouted, 0 antenna violations, 210 s
+   PASS: 62634 routed nets keep their wires unchanged (0 of them written anew with the same shapes),
+   5 nets changed by the ECO are routed: eco_hold_net_7958, eco_hold_net_7959, eco_hold_net_7960, net4374, scan_input_7
+   [INFO FLW-0920] ECO result, extracted: setup WNS 1.9 ps, TNS 0.0 ps, hold WNS 1.0 ps
+
+.. list-table:: Default run, extracted (flow constraints)
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After
+   * - ``compute/result_port/entry[2].content[42]`` SI, hold at FF
+     - -0.64
+     - +10.99 (+74.52 at SS)
+   * - ``apb_regs/bias_word[2].value[5]`` SI, hold at FF
+     - -0.10
+     - -4.79 after the first round, +3.30 after the second
+   * - ``compute/buffers/in0_lo/macro/wd_in[5]``, hold at FF
+     - -0.49 (+1.59 after leakage recovery)
+     - +1.59, not buffered
+   * - Hold WNS, SS and FF
+     - -0.64
+     - +1.0
+   * - Setup WNS at SS
+     - +3.4
+     - +1.9
+   * - Cells added
+     -
+     - 3 ``BUFx2_ASAP7_75t_R``
+   * - Routed nets kept unchanged
+     -
+     - 62,634 of 62,636 (``net4374`` and ``scan_input_7`` changed pins)
+
+The stage took 27 minutes 44 seconds (peak 7.7 GB): about 10 minutes of
+leakage recovery, three extractions of 2 to 3 minutes each, and two routing
+ECOs of 3 minutes 50 seconds and 3 minutes 30 seconds, each in a session of
+about 6 minutes.
+
+Times
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Detailed routing
+     - Session or stage
+     - Peak memory
+   * - First attempt (3 buffers), stopped
+     - 10 min 45 s pin access, 38 min to 80% of the first iteration
+     - 54 min
+     - 20.9 GB
+   * - Second attempt (1 net), stopped
+     - 24 min to 50% of the first iteration
+     - 26 min
+     - 18.7 GB
+   * - Third attempt (3 buffers)
+     - 2 min 58 s, two iterations
+     - 6 min
+     - 6.7 GB
+   * - ``make eco``, margin 2 ps (7 + 1 buffers)
+     - 6 min 7 s and 3 min 49 s, with holding and restoring the nets
+     - 29 min, with leakage recovery and three extractions
+     - 9.8 GB
+   * - ``make eco``, default (2 + 1 buffers)
+     - 3 min 50 s and 3 min 30 s
+     - 27 min 44 s, with leakage recovery and three extractions
+     - 7.7 GB
+
+Not run
+-------
+
+The final stage and sign-off were not run on these results; the hold and
+setup figures above are the flow's, from its own extraction with the flow
+constraints. ``drt::check_drc`` was run in boxes round the ECO nets only.

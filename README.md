@@ -12,7 +12,8 @@ south west.
 
 ![Routed layout, release run](runs/route_run4.png)
 
-**Release 1.0.** The release run built the block from a fresh clone into an
+**Release 1.0 is commit e4c4ccd.** Later commits merged the routing ECO
+into the ECO stage (see Known weaknesses). The release run built the block from a fresh clone into an
 empty build folder: commit 9ab402e through detailed routing, then commit
 a2a6e70 from the ECO stage on (no input of the earlier stages changed in
 between, and `make route` found them up to date), which also ran the own
@@ -125,12 +126,15 @@ command and the project's own checks.
   own buffers (`runs/closure_sram_clock.rst`). On the release run l1_hi
   arrived 71.5 ps early and its branch had no slower Vt left, so it stayed
   at 56.3 ps, inside the 20 to 60 ps window but near its edge.
-- The ECO stage repairs no hold with new buffers: the release run needed
-  none (hold +9.2 ps at FF after extraction), and a routing ECO that routes
-  only the changed nets is not yet part of the flow. `detailed_route` on the
-  routed database, started in a new session, assigns tracks for every net
-  again (`runs/route_run2.rst`), so hold misses on a routed block stay open
-  unless `ECO_ROUTING=1`.
+- The routing ECO (`runs/eco_routing.rst`) buffers hold misses on the
+  routed block and routes only their nets, with every other net held as a
+  special net for the run and `flow/check_wires.tcl` comparing each
+  untouched net's wires. It was shown on the routed block of 2970765 (3
+  buffers, hold from -0.64 to +1.0 ps, 62,634 of 62,636 nets unchanged) and
+  merged into the ECO stage after release 1.0, whose run needed no hold
+  buffer. The merged stage, with the SRAM clock branches, has not yet run in
+  a full flow, and the final stage and sign-off were not run on its
+  demonstration.
 - Detailed routing takes about 100 minutes on 10 threads and 24 GB; it was
   killed once by the out-of-memory killer with other sessions beside it.
 - The two-corner sessions of the flow read the input driving cell 1.2 ps
