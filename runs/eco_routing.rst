@@ -6,7 +6,8 @@ routes only the nets that the buffers change; every other net keeps its
 wires. All runs below used the detailed route of the clean-checkout run of
 2970765 (:doc:`route_run3`, ``5_2_route.odb``, 64,673 instances, 62,636
 routed nets) and its extraction, copied into a scratch build folder, on 4
-threads. Before the ECO the extracted block met setup at SS and missed hold
+threads. The stage's runs are those of commit 19e05f2, apart from the two
+faults described under "In the flow", which were found in them. Before the ECO the extracted block met setup at SS and missed hold
 at FF on three endpoints (flow constraints, ``scan_en`` free)::
 
    [INFO FLW-0920] ECO before: setup WNS 3.4 ps, TNS 0.0 ps, hold WNS -0.6 ps
@@ -318,9 +319,54 @@ Times
      - 27 min 44 s, with leakage recovery and three extractions
      - 7.7 GB
 
-Not run
--------
+Sign-off of the default result
+------------------------------
 
-The final stage and sign-off were not run on these results; the hold and
-setup figures above are the flow's, from its own extraction with the flow
-constraints. ``drt::check_drc`` was run in boxes round the ECO nets only.
+``make final`` on the default run's ``5_route.odb``, then ``signoff run
+signoff/lulo_sce.toml -j 4 --only routing,antenna,drc,slack,placement`` with
+``results`` pointed at the scratch build (the rest of sign-off was not
+run)::
+
+   PASS  placement    4 of 4 items passed, 19 s
+   FAIL  slack        36 of 37 items passed, 656 s
+           fail pending/*: nothing fails under the pending row lulo_sce:slack: remove the row
+   PASS  routing      6 of 6 items passed, 827 s
+   PASS  drc          3 of 3 items passed, 1442 s
+           note: the deck ran on 60 of the die's 300 windows; --seed draws others
+   figures: ... setup_slack_ns=0.001902 hold_slack_ns=0.001046
+
+Every timing item passed; the slack group failed only on the pending row
+of the old hold miss, which this branch removes. Routing found 0 of 62,641
+signal nets open, 0 shorts and 0 rule violations.
+
+.. list-table:: Sign-off slack on the default result (ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+   * - func, SS
+     - +0.0019 (``compute/requant/hold_bias[15]``)
+     - +0.0050
+   * - func, FF
+     - +0.2352
+     - +0.0010 (``compute/result_port/entry[3].content[53]`` SI)
+   * - shift, SS / TT / FF
+     - +0.7040 / +0.7902 / +0.8351
+     - +0.0050 / +0.0102 / +0.0010
+   * - ``entry[2].content[42]`` SI, func FF
+     -
+     - +0.0110 (-0.00064 in the sign-off of 2970765)
+   * - ``bias_word[2].value[5]`` SI, func FF
+     -
+     - +0.0129
+
+Not checked
+-----------
+
+The deck's 60 windows held none of the ECO buffers or their new wires, so
+the kit's DRC deck has not judged the ECO's own shapes; the routing check's
+LEF rules, which cover the whole block, have. ``drt::check_drc`` ran in boxes
+round the ECO nets only. LVS, equivalence, gate-level simulation and the
+other sign-off groups were not run on this result, and the margin-2 run was
+not taken to the final stage.
