@@ -11,7 +11,9 @@ LOGS := $(FLOW_WORK)/logs/asap7/lulo_sce/base
 # DFFHQx4. Without it every flop maps to DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's do- targets of one stage depend on each other only by their order on
+# the command line, so they run one at a time even under make -j (CI).
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(NUM_CORES) \
