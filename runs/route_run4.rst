@@ -152,6 +152,27 @@ direction that costs setup. The next paths are of the same kind (+6.5 ps,
 spends what is left down to its 3 ps margin, so +4.1 ps is by design and not
 a shortage.
 
+The ECO stage after the routing ECO's merge
+-------------------------------------------
+
+After release 1.0 the routing ECO was merged into the ECO stage (commit
+b6617ec, :doc:`eco_routing`). That stage was run again, ``make eco
+NUM_CORES=8``, on a copy of this run's build, where only the ECO stage's
+hash had changed::
+
+   [INFO FLW-0920] ECO after the SRAM clock branches: setup WNS 15.7 ps, TNS 0.0 ps, hold WNS 9.2 ps
+   [INFO FLW-0920] ECO after leakage recovery: setup WNS 4.1 ps, TNS 0.0 ps, hold WNS 9.2 ps
+   [INFO FLW-0921] ECO: 0 endpoints below the hold margin of 0 ps get a buffer
+   PASS: 65978 routed nets keep their wires unchanged (0 of them written anew with the same shapes), 0 nets changed by the ECO are routed:
+   [INFO FLW-0920] ECO result, extracted: setup WNS 4.1 ps, TNS 0.0 ps, hold WNS 10.7 ps
+
+The SRAM branch swaps and the leakage recovery gave the same figures as in
+the release run, and no buffer was needed. The final stage and sign-off were
+not run again on that result. The flow's hold figures on the final block
+(+9.16 ps at FF in the hand-off's per-corner reading, +10.7 ps over both
+corners in the ECO stage's extraction of its result) lie within 1.1 ps of
+sign-off's +10.24 ps at FF.
+
 Hand-off
 --------
 

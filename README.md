@@ -132,9 +132,10 @@ command and the project's own checks.
   untouched net's wires. It was shown on the routed block of 2970765 (3
   buffers, hold from -0.64 to +1.0 ps, 62,634 of 62,636 nets unchanged) and
   merged into the ECO stage after release 1.0, whose run needed no hold
-  buffer. The merged stage, with the SRAM clock branches, has not yet run in
-  a full flow, and the final stage and sign-off were not run on its
-  demonstration.
+  buffer. The merged stage was run again on the release run's detailed
+  route (same figures, no buffer, every net's wires unchanged), but the
+  final stage and sign-off were not run again on that result
+  (`runs/route_run4.rst`).
 - Detailed routing takes about 100 minutes on 10 threads and 24 GB; it was
   killed once by the out-of-memory killer with other sessions beside it.
 - The two-corner sessions of the flow read the input driving cell 1.2 ps
