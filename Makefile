@@ -162,18 +162,20 @@ eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # Hand-off views for chip integration, in build/handoff: GDS, abstract LEF,
-# netlists, SPEF, SDC of both modes, one Liberty model per corner, the block's
-# own port timing per corner and the Vt report. Each view is written in a
-# session of its own, and each Liberty model in a session that loads only its
-# corner. The views are then checked: the LEF against the M7 bands and the
-# block's shapes, each model against the block's port timing at its corner.
+# netlists, SPEF, SDC of both modes, a late and an early Liberty model per
+# corner (read with -max and -min), the block's own port timing per corner and
+# the Vt report. Each view is written in a session of its own, and the models
+# of a corner in a session that loads only that corner. The views are then
+# checked: the LEF against the M7 bands and the block's shapes, each pair of
+# models against the block's port timing at its corner.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_STEM ?= 6_final
 HANDOFF_RUN ?= the flow of this checkout in $(FLOW_WORK)
 HANDOFF_OPENROAD = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEM=$(HANDOFF_STEM) \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl
 HANDOFF_FILES = lulo_sce.gds lulo_sce.lef lulo_sce.v lulo_sce_pg.v lulo_sce.spef \
-	lulo_sce_func.sdc lulo_sce_shift.sdc lulo_sce_slow.lib lulo_sce_fast.lib \
+	lulo_sce_func.sdc lulo_sce_shift.sdc lulo_sce_slow_max.lib lulo_sce_slow_min.lib \
+	lulo_sce_fast_max.lib lulo_sce_fast_min.lib \
 	lulo_sce_ports_slow.txt lulo_sce_ports_fast.txt lulo_sce_vt.txt
 
 .PHONY: handoff
@@ -208,8 +210,8 @@ handoff: $(STAMPS)/final.done
 		fi; \
 	}; \
 	check m7_bands scripts/m7_bands $(RESULTS)/$(HANDOFF_STEM).odb $(HANDOFF_DIR)/lulo_sce.lef; \
-	check liberty_slow scripts/liberty_compare $(HANDOFF_DIR)/lulo_sce_slow.lib $(HANDOFF_DIR)/lulo_sce.v $(REPORTS)/handoff_ports_slow.txt; \
-	check liberty_fast scripts/liberty_compare $(HANDOFF_DIR)/lulo_sce_fast.lib $(HANDOFF_DIR)/lulo_sce.v $(REPORTS)/handoff_ports_fast.txt; \
+	check liberty_slow scripts/liberty_compare $(HANDOFF_DIR)/lulo_sce_slow_max.lib $(HANDOFF_DIR)/lulo_sce_slow_min.lib $(HANDOFF_DIR)/lulo_sce.v $(REPORTS)/handoff_ports_slow.txt; \
+	check liberty_fast scripts/liberty_compare $(HANDOFF_DIR)/lulo_sce_fast_max.lib $(HANDOFF_DIR)/lulo_sce_fast_min.lib $(HANDOFF_DIR)/lulo_sce.v $(REPORTS)/handoff_ports_fast.txt; \
 	if [ -n "$$failed" ]; then echo "HANDOFF CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "HANDOFF CHECKS PASS"
 

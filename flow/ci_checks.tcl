@@ -10,7 +10,7 @@ set failures 0
 
 proc fail {message} {
   global failures
-  utl::warn FLW 931 $message
+  utl::warn FLW 960 $message
   incr failures
 }
 
@@ -111,6 +111,6 @@ foreach net_name {VDD VSS} {
 }
 
 if {$failures} {
-  utl::error FLW 932 "$failures checks failed after global placement."
+  utl::error FLW 961 "$failures checks failed after global placement."
 }
-utl::info FLW 933 "Constraints, [llength $macros] macros and the supplies pass after global placement."
+utl::info FLW 962 "Constraints, [llength $macros] macros and the supplies pass after global placement."

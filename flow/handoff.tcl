@@ -55,7 +55,7 @@ switch -- $::env(HANDOFF_VIEW) {
     if {$left < [$die xMax]} {
       odb::dbObstruction_create $block $m7 $left [$die yMin] [$die xMax] [$die yMax]
     }
-    utl::info FLW 930 "Abstract: [llength $bands] M7 bands left open, M1 to M6 covered."
+    utl::info FLW 950 "Abstract: [llength $bands] M7 bands left open, M1 to M6 covered."
 
     # Shapes are not widened, since a widened M7 wire beside a band would
     # reach into it. M8 and M9 keep their real shapes.
@@ -103,7 +103,7 @@ switch -- $::env(HANDOFF_VIEW) {
       set channel [open $model_sdc w]
       puts -nonewline $channel $text
       close $channel
-      utl::info FLW 931 "Model constraints: $drives driving cells and $references reference pins taken out."
+      utl::info FLW 951 "Model constraints: $drives driving cells and $references reference pins taken out."
     }
   }
   timing {
@@ -115,7 +115,8 @@ switch -- $::env(HANDOFF_VIEW) {
     read_sdc $model_sdc
 
     # The model is written before any other timing is asked for.
-    write_timing_model -scene $corner $out/${name}_$corner.lib
+    set raw_model $::env(REPORTS_DIR)/handoff_model_$corner.lib
+    write_timing_model -scene $corner $raw_model
 
     # The block's own port timing, with and without the 5% OCV, for
     # scripts/liberty_compare. write_timing_model leaves set_timing_derate and
@@ -125,12 +126,92 @@ switch -- $::env(HANDOFF_VIEW) {
     set_output_delay 0 -clock clk [stream_ports output]
     set_load $output_load [stream_ports output]
     set_clock_uncertainty 0 [all_clocks]
+
+    # Once timed, a port net keeps the parasitics it had before a new
+    # set_load, or loses them (its wire then leaves the port's timing), so the
+    # SPEF is read again after every set_load.
+    read_spef $spef
     set record [open $::env(REPORTS_DIR)/handoff_ports_$corner.txt w]
     puts $record [format "conditions period %.3f load %.1f" [sta::time_sta_ui [[sta::find_clock clk] period]] $output_load]
     write_port_timing $record ocv [port_timing]
     unset_timing_derate
     write_port_timing $record nominal [port_timing]
     close $record
+
+    # Clock-to-output tables
+    # write_timing_model gives each output one arc from its latest path, so
+    # the earliest clock-to-output is lost, and it adds the port net's wire
+    # capacitance to the pin as well as to the table. Both tables of every
+    # clocked output arc are measured here instead, at the model's own loads
+    # on the port, without OCV as the rest of the model.
+    set channel [open $raw_model]
+    set text [read $channel]
+    close $channel
+    if {![regexp {variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\)} $text -> loads]} {
+      error "no output load template in $raw_model"
+    }
+
+    # The model's clocked output arcs, by output and clock port
+    set arcs {}
+    set pin ""
+    set related ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related ""
+      } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+      } elseif {[string match "*timing_type : rising_edge;*" $line]} {
+        dict lappend arcs $pin $related
+      }
+    }
+    set clocks {}
+    foreach clock [all_clocks] {
+      dict set clocks [get_full_name [lindex [get_property $clock sources] 0]] $clock
+    }
+
+    # A port with one clocked arc takes its worst path, and one with two is
+    # searched by clock, since a -from search times the whole block anew.
+    set tables $::env(REPORTS_DIR)/handoff_arcs_$corner.txt
+    set record [open $tables w]
+    set figures 0
+    foreach load [split $loads ,] {
+      set load [string trim $load]
+      set_load $load [all_outputs]
+      read_spef $spef
+      dict for {output sources} $arcs {
+        set port [get_ports $output]
+        if {[get_property $port direction] ne "output"} {
+          continue
+        }
+        foreach source $sources {
+          set from {}
+          if {[llength $sources] > 1} {
+            set from [list -from [dict get $clocks $source]]
+          }
+          foreach side {max min} {
+            foreach edge {rise fall} {
+              set end [worst_path_end -path_delay $side {*}$from -${edge}_to $port]
+              if {$end eq ""} {
+                error "$output: no $side $edge path for its arc from $source"
+              }
+
+              # A path's pins run back to the clock's source port.
+              set start [get_full_name [lindex [[$end path] pins] end]]
+              if {$start ne $source} {
+                error "$output: $side $edge path starts at $start, its arc at $source"
+              }
+              set arrival [sta::time_sta_ui [$end data_arrival_time]]
+              set slew [get_property $port slew_${side}_$edge]
+              puts $record [format "arc %s %s %s %s %s %.5f %.5f" $output $source $side $edge $load $arrival $slew]
+              incr figures
+            }
+          }
+        }
+      }
+    }
+    close $record
+    utl::info FLW 952 "Model: $figures clock-to-output figures measured at [llength [split $loads ,]] loads."
+    exec python3 $::env(LULO_FLOW_DIR)/model_arcs.py $raw_model $tables \
+      $out/${name}_${corner}_max.lib $out/${name}_${corner}_min.lib >@ stdout 2>@ stderr
   }
   default {
     error "unknown HANDOFF_VIEW '$::env(HANDOFF_VIEW)'"
