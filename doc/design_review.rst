@@ -7,12 +7,15 @@ through it and reported the faults that they could show. A second set of cases
 came later from a reading of the plan alone. Every fault below is answered in
 :doc:`spec` and :doc:`interface`. The last column names the bench run
 (``+test=NAME`` of ``tb/lulo_sce_tb.sv``, with its cases from
-``model/gen_cases.py`` in ``tests/cases``), script or flow run that covers it.
+``model/gen_cases.py`` in ``tests/cases``), sign-off check or project script
+that covers it at commit 54b8671. The sign-off command runs the bench on the
+RTL and on the synthesized and final netlists, and ``make signoff`` runs the
+sign-off command and the project's scripts together.
 
 All ten bench runs passed on the RTL and on the synthesized and final
 netlists in the sign-off of the clean-checkout run of commit 2970765
-(``runs/route_run3.rst``). Figures quoted from bench output come from that
-run's logs.
+(``runs/route_run3.rst``). The figures that the rows rest on are listed
+after the second review, from that run.
 
 First review
 ------------
@@ -60,17 +63,17 @@ First review
      - The outline was sized from DFFHQN flip-flops, so utilization after the scan swap is about 55.5%
      - medium
      - Utilization is counted at the floorplan after the scan swap, without taps, tree and repair buffers
-     - ``scripts/check_floorplan`` in CI (``make ci-place``) on the globally placed database, where the scan flip-flops are already swapped in. It fails outside 53.0 to 55.0%. On the final database of the clean-checkout run of 2970765 it reads 53.34%. The CI run itself is not part of that run's records
+     - ``scripts/check_floorplan``, which fails outside 53.0 to 55.0%. CI runs it (``make ci-place``) on the globally placed database, where the scan flip-flops are already swapped in, and ``make signoff`` on the final database. The CI runs are not part of the run records
    * - 8
      - The throughput figure included each frame's first tile, which cannot overlap its load
      - medium
      - ``tile_cycles`` leaves out the first tile, whose latency is specified on its own
-     - ``workload``: ``FIGURE tile_cycles 17669`` (limit 18,000), and a first-tile latency of 18,373 cycles against a bound of 18,716 (the specification's bound plus 40 cycles for the START crossing)
+     - ``workload``: ``FIGURE tile_cycles`` (limit 18,000, read by sign-off as ``bench_tile_cycles``), and the first-tile latency against the specification's bound plus 40 cycles for the START crossing
    * - 9
      - With the source mux as a stage of its own, the pixel of tap t meets the weight of tap t + 1
      - medium
      - The source mux sits in S1 between the buffer macros and the pixel registers, and the weight goes straight into its registers
-     - Every bench run, bit-exact against the model. For timing, the sign-off setup check at SS on the extracted clean-checkout run of 2970765 passes over all paths (worst +3.46 ps, in the requantizer), so the SRAM-to-pixel-register paths meet it too. Their own slack is not reported, and it is an estimate because the SRAM view is typical only
+     - Every bench run, bit-exact against the model. For timing, the sign-off setup check at SS on the extracted block covers all paths, the SRAM-to-pixel-register paths among them. Their own slack is not reported, and it is an estimate because the SRAM view is typical only
    * - 10
      - Requantizer widths of 32 and 48 bits wrap for legal values
      - low
@@ -80,12 +83,12 @@ First review
      - With ``LANES`` = 16 the weight map overlaps and overruns 64 words
      - low
      - At 16 lanes the word is ``18 * layer + 9 * (group / 2) + tap`` with a half-word select
-     - The model's self-check (``model/sce_model.py --self-check``), which compares 16 against 32 lanes. It passes at commit 72401f0. It is not part of the bench or of sign-off
+     - The model's self-check (``model/sce_model.py --self-check``), which compares 16 against 32 lanes. It passes at commit 54b8671 (the model is unchanged since 72401f0). It is not part of the bench or of sign-off
    * - 12
      - The 420 ps output budget was feared to cap clock insertion at about 300 ps
      - low
      - Budgets count from the mean clock arrival. Port registers stay ungated within 30 ps of the mean
-     - Sign-off of the clean-checkout run of 2970765: every port path meets its budget at SS (worst output setup +35.1 ps) with a mean register insertion of 411.8 ps, and port skew on ``clk`` passes at every corner (21.9 ps at SS). ``scripts/clock_report`` puts the 326 port registers within -25.8 to +7.6 ps of the mean at SS
+     - Sign-off: the port budgets in the slack check at every corner, and port skew on ``clk`` in the clocks check. ``scripts/clock_report`` reports the mean register insertion and the offset of every port register from the mean
 
 Second review
 -------------
@@ -113,17 +116,55 @@ Second review
      - A core reset flips the done toggle, and if the toggle reaches ``pclk`` before the core-in-reset level a false done is raised
      - medium
      - The done toggle crosses in three stages and the level in two
-     - ``core_reset`` and ``reset_sweep``: no DONE for an aborted frame. Zero-delay simulation always shows the level first, so the three-stage synchronizer itself is held by the sign-off crossings check (``stages = 3`` in ``signoff/lulo_sce.toml``), which passes on the clean-checkout run of 2970765
+     - ``core_reset`` and ``reset_sweep``: no DONE for an aborted frame. Zero-delay simulation always shows the level first, so the three-stage synchronizer itself is held by the sign-off crossings check (``stages = 3`` in ``signoff/lulo_sce.toml``)
    * - 16
      - Two window errors within one ``pclk`` cycle flip an error toggle twice and cancel
      - medium
      - Errors are levels held until the next START, and the register file detects their rising edge
-     - ``tlast``: a luma error 3 cycles before a tile error (cycles 166,375 and 166,378), and two back-to-back short luma tiles, both reported
+     - ``tlast``: a luma error 3 cycles before a tile error in its fourth frame, and two back-to-back short luma tiles in its third, each reported
    * - 17
      - An asynchronous reset assertion reaches some configuration registers before the edge that sets the START request, so a frame starts with a torn configuration
      - medium
      - Reset assertion is synchronized too, and the logic resets synchronously
-     - Not covered by a test. Zero-delay simulation cannot show the race. After the fix the reset is an ordinary synchronous signal, and sign-off times its paths with the rest (setup passes at SS on the clean-checkout run of 2970765)
+     - Not covered by a test. Zero-delay simulation cannot show the race. After the fix the reset is an ordinary synchronous signal, and the sign-off slack check times its paths with the rest
+
+Figures
+-------
+
+.. list-table:: Figures behind the rows, clean-checkout run of commit 2970765
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - #
+     - Figure
+     - Value
+   * - 7
+     - Utilization as specified, ``scripts/check_floorplan`` on the final database
+     - 53.34%
+   * - 8
+     - ``FIGURE tile_cycles`` (``workload``)
+     - 17,669 cycles, limit 18,000
+   * - 8
+     - First-tile latency (``workload``)
+     - 18,373 cycles, bound 18,716
+   * - 9, 17
+     - Sign-off setup at SS, worst over all paths
+     - +3.46 ps, in the requantizer
+   * - 12
+     - Sign-off worst output setup at SS, and mean register insertion at SS (``scripts/clock_report``)
+     - +35.1 ps, 411.8 ps
+   * - 12
+     - Sign-off port skew on ``clk`` at SS
+     - 21.9 ps, passes at every corner
+   * - 12
+     - Port registers (326) against the mean at SS (``scripts/clock_report``)
+     - -25.8 to +7.6 ps
+   * - 15
+     - Sign-off crossings check
+     - passes
+   * - 16
+     - Luma and tile error of the fourth ``tlast`` frame
+     - cycles 166,375 and 166,378
 
 Cases found sound
 -----------------

@@ -63,10 +63,26 @@ at its corner, within 2 ps.
 Timing models
 -------------
 
-The models come from OpenROAD's ``write_timing_model``, and the integration
-team should know what they leave out. On the clean-checkout run of commit
-2970765 the setup and hold arcs of every stream input equal the block's own
-timing to 0.01 ps, but clock-to-output does not:
+Each Liberty model is written by ``flow/handoff.tcl`` in an OpenROAD run of
+its own that loads only its corner, because with SS and FF loaded together
+the fast model took the slow corner's clock-to-output and hid hold misses at
+the top. The run reads the final SPEF and the functional constraints as
+resolved on the routed block, with every ``set_driving_cell`` and every
+``-reference_pin`` taken out, and calls ``write_timing_model`` before any
+other timing is asked for. The arcs carry the block's own clock insertion.
+
+The models carry no driving cell on any input, the clock above all, because
+the top times its own drivers. The driving cells are taken out of the
+constraint text, because ``set_drive 0`` does not undo ``set_driving_cell``
+in the installed OpenSTA: on a one-buffer test design at SS,
+``write_timing_model`` gave the same arcs with the driving cell alone and
+after ``set_drive 0`` (28.3 ps against 22.5 ps without a driving cell at the
+smallest load). The log of the ``func`` constraint session
+(``handoff_func.log``) gives the number taken out.
+
+The integration team should know what the models leave out. On the
+clean-checkout run of commit 2970765 the setup and hold arcs of every stream
+input equal the block's own timing to 0.01 ps, but clock-to-output does not:
 
 .. list-table::
    :header-rows: 1
@@ -443,33 +459,13 @@ the mean clock arrival at the block's registers.
      - +158.0 ps
      - +235.2 ps
 
-Timing models
--------------
-
-Each Liberty model is written by ``flow/handoff.tcl`` in an OpenROAD run of
-its own that loads only its corner, because with SS and FF loaded together
-the fast model took the slow corner's clock-to-output and hid hold misses at
-the top. The run reads the functional constraints and the final SPEF,
-propagates the clocks, sets the source latency to 0 and calls
-``write_timing_model``. The arcs carry the block's own clock insertion.
-
-The models should carry no driving cell on any input, the clock above all,
-because the top times its own drivers. The functional constraints put
-``BUFx2_ASAP7_75t_R`` on every input, ``clk`` and ``pclk`` included, and
-``flow/handoff.tcl`` then calls ``set_drive 0`` to take it off. In the
-installed OpenSTA ``set_drive 0`` leaves a driving cell in force: on a
-one-buffer test design at SS, ``write_timing_model`` gave the same arcs with
-the driving cell alone and after ``set_drive 0`` (28.3 ps against 22.5 ps
-without a driving cell at the smallest load). Models made by the present
-script therefore still include a BUFx2 driver at every input and at both
-clock pins, and they must be rebuilt from constraints that leave the driving
-cell out before the top relies on them.
-
 Open items
 ----------
 
-The clean-checkout run of commit 2970765 passed 25 sign-off checks. These
-remain open and are listed in ``signoff/pending``.
+The clean-checkout run of commit 2970765 passed 25 sign-off checks, and the
+items below were open after it. The release run of commit a2a6e70 closed the
+first three (``runs/route_run4.rst``), and ``signoff/pending`` now lists
+only the Liberty models.
 
 .. list-table:: Open items, clean-checkout run of commit 2970765
    :header-rows: 1
@@ -485,5 +481,6 @@ remain open and are listed in ``signoff/pending``.
      - ``compute/buffers/in0_lo`` 0.4 ps before the register mean, against
        20 to 60 ps; the mean of the ten is 36.4 ps
    * - Liberty models
-     - not built on this run, and the input driving cells are not yet
-       removed (see Timing models)
+     - not built by this run's ``make signoff``. Built afterwards from its
+       results by ``make handoff``, they fail the comparison of
+       clock-to-output with the block (see Timing models)

@@ -535,9 +535,9 @@ each end. A hard blockage fills each channel, and a soft one 10 um deep and
    * - Utilization as specified (cells without taps, fill, tree and repair cells, plus macros, over the core)
      - 53.34% (7,024.4 + 7,525.1 um2 over 27,279.5 um2)
      - ``scripts/check_floorplan`` on the final database
-   * - All placed standard cells and macros over the core
-     - 56.9% (7,921.0 + 7,525.1 um2)
-     - sign-off
+   * - All placed standard cells, taps and macros over the core
+     - 56.9% (cells without taps 7,921.0 um2, macros 7,525.1 um2)
+     - sign-off (``utilisation_pct``, ``cell_area_um2``)
    * - Placed standard cells
      - 61,986
      - ``scripts/vt_mix``
@@ -616,6 +616,14 @@ Before the branches are measured, leaf buffers whose registers see more than
 50 ps of clock slew at SS are moved to the median of their sinks, because the
 tree builder left some of them far from their registers. The tree is
 estimated with M5 wires.
+
+Routing moves each SRAM branch by its own amount, so the ECO stage measures
+the ten macro clock pins again on the extracted block, at the slow corner and
+without derates (``flow/clock_retune.tcl``). A branch that arrives less than
+25 or more than 55 ps before the register mean gets one Vt swap of one of its
+own buffers a round, the stage nearest the tap first, for up to 12 rounds. A
+Vt swap keeps every pin shape, so the routing stands. A branch with no swap
+left in its direction stays as it is and is reported (FLW-0942).
 
 .. list-table:: Clock branches in the flow, clean-checkout run of commit 2970765 (SS, placement parasitics)
    :header-rows: 1
@@ -746,9 +754,11 @@ paper in these ways:
 In the clean-checkout run of commit 2970765 the first call took setup at SS
 from +1.6 ps to -0.4 ps, and the setup repair after global routing closed
 it again. The table gives the counts and TT leakage that the script printed
-at each call, and the final database as ``scripts/vt_mix`` measures it. The
-script's leakage sums each cell's unconditioned leakage groups, and
-``scripts/vt_mix`` takes OpenSTA's leakage at TT, so the two figures differ.
+at each call, and the final database as ``scripts/vt_mix`` measures it. Both
+sum each cell's unconditional leakage groups of the TT Liberty, so their
+figures agree. The last row is ``scripts/vt_mix`` as of commit d41966a, run
+again on the final database of that run (``runs/handoff.rst``). It read
+23.48 uW in the run itself, when it still took OpenSTA's power report.
 
 .. list-table:: Leakage recovery, clean-checkout run of commit 2970765
    :header-rows: 1
@@ -787,7 +797,7 @@ script's leakage sums each cell's unconditioned leakage groups, and
      - 50,147 (80.9%)
      - 10,792 (17.4%)
      - 1,047 (1.7%)
-     - 23.48 uW
+     - 34.79 uW
      - +3.46 ps (sign-off)
 
 The limits of at most 32% SLVT and at least 30% RVT are met with wide
