@@ -42,10 +42,10 @@ of its own.
    * - ``lulo_sce_func.sdc``, ``lulo_sce_shift.sdc``
      - the constraints of each mode, resolved on the routed block (port
        delays refer to the register nearest the mean clock arrival)
-   * - ``lulo_sce_slow.lib``, ``lulo_sce_fast.lib``
-     - timing models at SS and FF, each written in a session that loads
-       only its own corner, from the functional constraints without any
-       ``set_driving_cell``
+   * - ``lulo_sce_slow_max.lib``, ``lulo_sce_slow_min.lib``,
+       ``lulo_sce_fast_max.lib``, ``lulo_sce_fast_min.lib``
+     - timing models at SS and FF, a view of the latest and one of the
+       earliest paths for each corner (see Timing models)
    * - ``lulo_sce_ports_slow.txt``, ``lulo_sce_ports_fast.txt``
      - the block's own clock-to-output (latest and earliest) at every stream
        output and setup and hold at every stream input, with and without
@@ -57,62 +57,45 @@ of its own.
 The target then checks the views. ``scripts/m7_bands`` holds the LEF to the
 reserved bands (no M7 shape of the LEF inside one) and to the block (every
 shape on M1 to M7 covered by an obstruction or a pin of the LEF).
-``scripts/liberty_compare`` holds each model to the block's own port timing
-at its corner, within 2 ps.
+``scripts/liberty_compare`` places each pair of views in a top of the same
+ports and holds its timing to the block's own at that corner, within 2 ps.
 
 Timing models
 -------------
 
-Each Liberty model is written by ``flow/handoff.tcl`` in an OpenROAD run of
-its own that loads only its corner, because with SS and FF loaded together
-the fast model took the slow corner's clock-to-output and hid hold misses at
-the top. The run reads the final SPEF and the functional constraints as
-resolved on the routed block, with every ``set_driving_cell`` and every
-``-reference_pin`` taken out, and calls ``write_timing_model`` before any
-other timing is asked for. The arcs carry the block's own clock insertion.
+Each corner has a pair of Liberty views of the block: ``lulo_sce_slow_max.lib``
+holds the latest paths and ``lulo_sce_slow_min.lib`` the earliest, and the
+same for ``fast``. The top reads the first for max and the second for min
+analysis (``read_liberty -max`` and ``-min`` in OpenSTA, ``set_min_library``
+in PrimeTime). The two views hold the same pins, the same setup and hold arcs
+at the inputs and the same clock tree arcs, and differ only in their
+clock-to-output tables. One view cannot hold both, because an arc holds one
+table and OpenSTA keeps only the first of two arcs between the same pins.
 
-The models carry no driving cell on any input, the clock above all, because
-the top times its own drivers. The driving cells are taken out of the
-constraint text, because ``set_drive 0`` does not undo ``set_driving_cell``
-in the installed OpenSTA: on a one-buffer test design at SS,
-``write_timing_model`` gave the same arcs with the driving cell alone and
-after ``set_drive 0`` (28.3 ps against 22.5 ps without a driving cell at the
-smallest load). The log of the ``func`` constraint session
-(``handoff_func.log``) gives the number taken out.
+``flow/handoff.tcl`` writes each pair in an OpenROAD run that loads only its
+corner, because with SS and FF loaded together the fast view took the slow
+corner's clock-to-output and hid hold misses at the top. The run reads the
+final SPEF and the functional constraints as resolved on the routed block,
+with every ``set_driving_cell`` and ``-reference_pin`` taken out, since the
+top times its own drivers. (``set_drive 0`` does not undo a driving cell in
+the installed OpenSTA, so the lines are taken out of the constraint text.) It
+then calls ``write_timing_model`` and keeps its input arcs. The output arcs
+of ``write_timing_model`` hold one table each, from the latest path, so the
+earliest clock-to-output is lost. The run therefore times every clocked
+output arc on the block itself at each of the model's seven loads (1.44 to
+92.16 fF), for the latest and the earliest path and both edges, and
+``flow/model_arcs.py`` writes those tables into the two views. The output
+pins carry no capacitance in the views, because the tables already include
+the port's own wire. The arcs include the block's clock insertion, and
+neither view carries OCV or clock uncertainty.
 
-The integration team should know what the models leave out. On the
-clean-checkout run of commit 2970765 the setup and hold arcs of every stream
-input equal the block's own timing to 0.01 ps, but clock-to-output does not:
+Once OpenSTA has timed a port net with parasitics, a later ``set_load`` on
+the port leaves its delay at the old load or drops the wire altogether. The
+run reads the SPEF again after every change of load. Before that was done,
+the block's own figures at 10 fF left out the port wire (up to 34 ps on the
+descriptor outputs), which had been counted against the earlier models.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - SS
-     - FF
-   * - Latest clock-to-output, worst model - block
-     - +30.5 ps (``desc_data[19]``)
-     - +16.2 ps (``desc_data[19]``)
-   * - Earliest clock-to-output, worst model - block
-     - +268.5 ps (``res_tvalid``)
-     - +162.6 ps (``res_tvalid``)
-   * - Input setup and hold, worst model - block
-     - 0.00 ps
-     - 0.00 ps
-   * - Block with 5% OCV beyond the model, inputs
-     - 33.9 ps (setup, ``luma_tvalid``)
-     - 19.0 ps (setup, ``res_tready``)
-
-Each output arc holds one delay, taken from the longest path, so the top's
-hold check on a stream output reads it as if the earliest arrival were the
-latest. The output pins also carry a capacitance of up to 14 fF, which the
-top adds to the load at which it reads the delay table. That accounts for
-most of the excess on the descriptor outputs, and without it the table alone
-is still up to 10 ps off at 10 fF. The models carry neither OCV nor clock
-uncertainty. Until this is mended, hold at
-the top on the result, descriptor and ready outputs is taken from
-``lulo_sce_ports_fast.txt``, and the top applies its OCV to the block's arcs
-with the margins in the table.
+How the views were found and first checked is in ``runs/handoff_models.rst``.
 
 Pins
 ----
