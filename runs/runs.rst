@@ -225,3 +225,21 @@ Area is standard cells without taps plus macros, in um2.
      - 0 (router)
      -
      - :doc:`eco_routing`
+   * - Hand-off model rehearsal on the placed database of the release run of 34f3509
+     - hand-off timing views and ``scripts/liberty_compare``
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`handoff_models`
+   * - Release run: route at 54b8671, ECO, final stage, sign-off and hand-off at 34f3509
+     - GDS, sign-off run, own checks, hand-off
+     - +3.63 (sign-off, SS)
+     - 0
+     - +10.49 (FF, sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration; 0 at sign-off
+     - 8,176.9 cells (sign-off)
+     - :doc:`route_run5`
