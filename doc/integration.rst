@@ -8,12 +8,14 @@ its south edge. ``clk`` runs at 1.06 GHz and ``pclk`` at 100 MHz. The ports,
 registers and their behaviour are in :doc:`interface`, and the floorplan,
 grid, clocking and timing plan in :doc:`spec`.
 
-Every figure below comes from the clean-checkout run of commit 2970765
-(``make signoff`` in a fresh clone, recorded in ``runs/route_run3.rst``), and
-each table names that run in its title. The release run of commit a2a6e70,
-which is signed off, changed the timing and clock figures; its figures are
-in ``runs/route_run4.rst`` and the README, and this page has not yet been
-brought up to them.
+Every figure below comes from the release run of commit 34f3509
+(``runs/route_run5.rst``), and each table names that run in its title. The
+run was made in a fresh clone: ``make route`` at commit 54b8671, then, after
+a fast-forward to 34f3509 that changed no input of the flow's stages,
+``make final``. The timing, power and IR figures are those of
+``signoff run signoff/lulo_sce.toml --record`` on that build, the clock,
+area, M7 and Vt figures come from ``make own-checks``, and the comparison of
+the timing models from ``make handoff``.
 
 Hand-off views
 --------------
@@ -107,7 +109,7 @@ table of every pin with its layer and position is :doc:`pins`, which
 can be read from the ``PIN`` records of the abstract LEF. The groups are
 summarized here.
 
-.. list-table:: Pin groups, clean-checkout run of commit 2970765
+.. list-table:: Pin groups, release run of commit 34f3509 (``runs/route_run5.rst``)
    :header-rows: 1
 
    * - Edge
@@ -331,7 +333,7 @@ functional use ``scan_en`` and ``test_mode`` are 0. Each scan flip-flop
 passes data on through its inverting output, so ``scan_out`` shows
 ``scan_in`` inverted on a chain of odd length.
 
-.. list-table:: Scan chains, clean-checkout run of commit 2970765 (``scan_chains.txt``)
+.. list-table:: Scan chains, release run of commit 34f3509 (``runs/route_run5.rst``, ``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain

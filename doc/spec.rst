@@ -478,7 +478,7 @@ each end. A hard blockage fills each channel, and a soft one 10 um deep and
 4 um wider on each side keeps the placer out of its mouth. Every macro has a
 2 um halo free of rows.
 
-.. list-table:: Macro placement, clean-checkout run of commit 2970765 (final DEF)
+.. list-table:: Macro placement, release run of commit 34f3509 (``runs/route_run5.rst``, final DEF)
    :header-rows: 1
 
    * - Instance
@@ -542,10 +542,11 @@ each end. A hard blockage fills each channel, and a soft one 10 um deep and
      - 61,986
      - ``scripts/vt_mix``
 
-.. figure:: ../runs/route_run3.png
+.. figure:: ../runs/route_run5.png
    :alt: Routed layout of Lulo-SCE with the supply nets hidden
 
-   Routed layout of the clean-checkout run of commit 2970765, supplies hidden.
+   Final database of the release run of commit 34f3509
+   (``runs/route_run5.rst``), supplies hidden.
    The input and layer buffer pairs form the north row, the weight memory
    stands west of the MAC array and the mask memory on the south edge.
 
@@ -625,19 +626,42 @@ own buffers a round, the stage nearest the tap first, for up to 12 rounds. A
 Vt swap keeps every pin shape, so the routing stands. A branch with no swap
 left in its direction stays as it is and is reported (FLW-0942).
 
-.. list-table:: Clock branches in the flow, clean-checkout run of commit 2970765 (SS, placement parasitics)
+.. list-table:: Clock branches in the flow, release run of commit 34f3509 (``runs/route_run5.rst``, SS, placement parasitics)
    :header-rows: 1
 
    * - Item
      - Value
    * - Taken off ``clk`` before the tree
-     - 10 SRAM clock pins and 326 port registers in 32 clusters
+     - 10 SRAM clock pins and 326 port registers in 30 clusters
    * - Clock buffers moved to their sinks
      - 1, with 13 register clock pins still above 50 ps
    * - Last round (16)
-     - register mean 480.4 ps, worst branch error 13.8 ps
+     - register mean 481.4 ps, worst branch error 10.8 ps
    * - Set back to their best configuration
      - 2 branches
+
+In the ECO stage two SRAM branches were outside the 25 to 55 ps window after
+routing, and each got one Vt swap. ``l1_hi`` then had no slower Vt left on
+its branch and stayed at 56.7 ps (FLW-0942), which is outside the ECO
+stage's window but inside the 20 to 60 ps that ``scripts/clock_report``
+holds the macros to. The other eight branches arrived 25.4 to 44.5 ps before
+the register mean and were left as they were.
+
+.. list-table:: SRAM clock branches in the ECO stage, release run of commit 34f3509 (``runs/route_run5.rst``, SS, extracted, no derates)
+   :header-rows: 1
+
+   * - Macro
+     - Before the register mean after routing
+     - Swap
+     - After the ECO stage
+   * - ``in0_lo``
+     - 23.9 ps
+     - ``clkbranch_sram_8_delay0`` to ``BUFx2_ASAP7_75t_L``
+     - 31.1 ps
+   * - ``l1_hi``
+     - 72.0 ps
+     - ``clkbranch_sram_5`` to ``BUFx12f_ASAP7_75t_R``
+     - 56.7 ps
 
 The extracted figures below come from ``scripts/clock_report`` on the final
 database and SPEF.
