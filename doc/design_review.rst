@@ -8,14 +8,14 @@ came later from a reading of the plan alone. Every fault below is answered in
 :doc:`spec` and :doc:`interface`. The last column names the bench run
 (``+test=NAME`` of ``tb/lulo_sce_tb.sv``, with its cases from
 ``model/gen_cases.py`` in ``tests/cases``), sign-off check or project script
-that covers it at commit 54b8671. The sign-off command runs the bench on the
+that covers it at commit 34f3509. The sign-off command runs the bench on the
 RTL and on the synthesized and final netlists, and ``make signoff`` runs the
 sign-off command and the project's scripts together.
 
-All ten bench runs passed on the RTL and on the synthesized and final
-netlists in the sign-off of the clean-checkout run of commit 2970765
-(``runs/route_run3.rst``). The figures that the rows rest on are listed
-after the second review, from that run.
+All ten bench runs passed on the RTL, and on the synthesized and final
+netlists from four start states each, in the sign-off of the release run of
+commit 34f3509 (``runs/route_run5.rst``). The figures that the rows rest on
+are listed after the second review, from that run.
 
 First review
 ------------
@@ -83,7 +83,7 @@ First review
      - With ``LANES`` = 16 the weight map overlaps and overruns 64 words
      - low
      - At 16 lanes the word is ``18 * layer + 9 * (group / 2) + tap`` with a half-word select
-     - The model's self-check (``model/sce_model.py --self-check``), which compares 16 against 32 lanes. It passes at commit 54b8671 (the model is unchanged since 72401f0). It is not part of the bench or of sign-off
+     - The model's self-check (``model/sce_model.py --self-check``), which compares 16 against 32 lanes. It passes on the model of commit 34f3509 (unchanged since cd6fd99). It is not part of the bench or of sign-off
    * - 12
      - The 420 ps output budget was feared to cap clock insertion at about 300 ps
      - low
@@ -131,7 +131,7 @@ Second review
 Figures
 -------
 
-.. list-table:: Figures behind the rows, clean-checkout run of commit 2970765
+.. list-table:: Figures behind the rows, release run of commit 34f3509 (``runs/route_run5.rst``)
    :header-rows: 1
    :widths: 8 52 40
 
@@ -149,16 +149,16 @@ Figures
      - 18,373 cycles, bound 18,716
    * - 9, 17
      - Sign-off setup at SS, worst over all paths
-     - +3.46 ps, in the requantizer
+     - +3.63 ps, in the MAC array (``weight_row[47]`` to ``product[94]`` of output row 0)
    * - 12
      - Sign-off worst output setup at SS, and mean register insertion at SS (``scripts/clock_report``)
-     - +35.1 ps, 411.8 ps
+     - +56.5 ps, 409.5 ps
    * - 12
      - Sign-off port skew on ``clk`` at SS
-     - 21.9 ps, passes at every corner
+     - 20.5 ps, passes at every corner
    * - 12
      - Port registers (326) against the mean at SS (``scripts/clock_report``)
-     - -25.8 to +7.6 ps
+     - -20.7 to +15.3 ps
    * - 15
      - Sign-off crossings check
      - passes
@@ -177,5 +177,5 @@ index widths, the accumulator range, macro area and the north-row fit (4 x
 43.4 um), pins per edge, channel wires against tracks, the M7 band ratio,
 macro setup and hold with the 40 ps offset, the accumulate loop at SS, and the
 Vt shares after repair. It did not compute IR drop. Sign-off did on the
-clean-checkout run of 2970765: 0.91% on ``VDD`` and 0.99% on ``VSS``, against
+release run of commit 34f3509: 0.91% on ``VDD`` and 0.99% on ``VSS``, against
 3% (see :doc:`integration`).

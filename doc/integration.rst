@@ -99,6 +99,54 @@ descriptor outputs), which had been counted against the earlier models.
 
 How the views were found and first checked is in ``runs/handoff_models.rst``.
 
+In the release run of commit 34f3509 both pairs passed
+``scripts/liberty_compare``. Each corner has 1,196 port figures on both
+sides (202 clock-to-output figures of each kind and 396 setup and hold
+figures each), and none differs from the block's own by more than 2 ps. The
+models carry no OCV, so the last column gives how far each class is
+optimistic against the block with its 5% OCV. The top must cover that with
+its own derate.
+
+.. list-table:: Timing models against the block, release run of commit 34f3509 (``runs/route_run5.rst``, 10 fF load, no clock uncertainty)
+   :header-rows: 1
+
+   * - Corner
+     - Figure
+     - Worst model - block
+     - Model optimistic against the block with 5% OCV, up to
+   * - SS
+     - Latest clock-to-output
+     - +0.25 ps (``desc_data[21]`` fall)
+     - 37.81 ps (``res_tvalid`` rise)
+   * - SS
+     - Earliest clock-to-output
+     - -0.18 ps (``desc_data[20]`` fall)
+     - 33.40 ps (``desc_valid`` rise)
+   * - SS
+     - Input setup
+     - 0.00 ps (``luma_tdata[38]`` fall)
+     - 34.26 ps (``luma_tvalid`` rise)
+   * - SS
+     - Input hold
+     - 0.00 ps (``luma_tdata[107]`` rise)
+     - 27.31 ps (``luma_tdata[74]`` fall)
+   * - FF
+     - Latest clock-to-output
+     - -0.13 ps (``desc_data[26]`` fall)
+     - 21.06 ps (``luma_tready`` fall)
+   * - FF
+     - Earliest clock-to-output
+     - -0.14 ps (``desc_data[26]`` fall)
+     - 18.28 ps (``desc_valid`` fall)
+   * - FF
+     - Input setup
+     - 0.00 ps (``luma_tdata[16]`` fall)
+     - 19.18 ps (``res_tready`` fall)
+   * - FF
+     - Input hold
+     - 0.00 ps (``luma_tdata[45]`` fall)
+     - 14.80 ps (``luma_tdata[72]`` fall)
+
 Pins
 ----
 
@@ -174,7 +222,7 @@ band before any routing, ``flow/pdn.tcl`` centres the M7 and M9 strap pairs
 between the bands, and ``scripts/m7_bands`` checks the final database. The
 coordinates of each band are in :doc:`pins`.
 
-.. list-table:: M7 bands, clean-checkout run of commit 2970765
+.. list-table:: M7 bands, release run of commit 34f3509 (``runs/route_run5.rst``)
    :header-rows: 1
 
    * - Item
@@ -191,7 +239,7 @@ coordinates of each band are in :doc:`pins`.
    * - Block shapes inside a band
      - 0 signal, 0 clock, 0 supply, 0 fill, 0 pin (``scripts/m7_bands``)
    * - Block wires on M7 outside the bands
-     - 966.9 um of signal and 55.1 um of clock, 0.35% of the free track length
+     - 723.5 um of signal and 7.4 um of clock, 0.25% of the free track length
 
 The reserved share is a little above one third because the pattern starts
 with a band at the west edge and ends with a whole band at track 3,000.
@@ -208,7 +256,7 @@ The sign-off analysis feeds each net at its ten M9 straps as ideal sources,
 so the drop below is inside the block only. The chip's grid down to the
 straps adds to it, and the top may use the rest of the 3% per rail.
 
-.. list-table:: Static IR drop, clean-checkout run of commit 2970765 (TT, 0.7 V, workload power)
+.. list-table:: Static IR drop, release run of commit 34f3509 (``runs/route_run5.rst``, TT, 0.7 V, workload power)
    :header-rows: 1
 
    * - Rail
@@ -227,7 +275,7 @@ straps adds to it, and the top may use the rest of the 3% per rail.
      - 33%
      - 2.01% (14.0 mV)
 
-The analysis used the power of the sustained workload at TT, 79.6 mW in
+The analysis used the power of the sustained workload at TT, 79.8 mW in
 total. The SRAM macros have abstract views, so their power is an estimate.
 The specification sets 3 mW per macro for IR analysis. The limits file
 gives that figure as ``macro_mw``, which sign-off adds to what each macro's
@@ -235,7 +283,7 @@ Liberty view gives at the workload (about 3.0 mW). Each macro thus carries
 about 6.0 mW, 60.1 mW for the ten, which is on the safe side of the
 specification.
 
-.. list-table:: Power on the workload at TT, clean-checkout run of commit 2970765
+.. list-table:: Power on the workload at TT, release run of commit 34f3509 (``runs/route_run5.rst``)
    :header-rows: 1
 
    * - Group
@@ -243,13 +291,13 @@ specification.
    * - Clock network
      - 5.34
    * - Sequential cells
-     - 3.78
+     - 3.76
    * - Combinational cells
-     - 10.37
+     - 10.61
    * - SRAM macros (estimate, including the 3 mW each)
-     - 60.12
+     - 60.08
    * - Total
-     - 79.62
+     - 79.79
 
 Clocks
 ------
@@ -264,7 +312,7 @@ registers, so the chip's tree should deliver ``clk`` to the pin early by
 that amount, balanced with the DMA's registers. The port registers sit on
 branches of their own close to the mean.
 
-.. list-table:: Clock arrival at the registers, clean-checkout run of commit 2970765 (extracted)
+.. list-table:: Clock arrival at the registers, release run of commit 34f3509 (``runs/route_run5.rst``, extracted)
    :header-rows: 1
 
    * - Item
@@ -272,21 +320,21 @@ branches of their own close to the mean.
      - TT
      - FF
    * - ``clk`` mean arrival (sign-off, reference of the port budgets)
-     - 399.9 ps
-     - 285.4 ps
-     - 219.8 ps
+     - 397.5 ps
+     - 283.5 ps
+     - 218.3 ps
    * - ``pclk`` mean arrival (sign-off)
-     - 297.1 ps
-     - 212.1 ps
-     - 164.4 ps
+     - 297.6 ps
+     - 212.8 ps
+     - 165.1 ps
    * - ``clk`` register skew (``scripts/clock_report``)
-     - 72.3 ps
-     - 76.5 ps
-     - 78.3 ps
+     - 68.1 ps
+     - 63.3 ps
+     - 65.9 ps
    * - ``clk`` port registers, worst offset from the mean (``scripts/clock_report``, limit 30 ps)
-     - -25.8 ps
-     - -25.6 ps
-     - -26.0 ps
+     - -20.7 ps
+     - -22.2 ps
+     - -23.5 ps
 
 Resets
 ------
@@ -384,10 +432,11 @@ passes data on through its inverting output, so ``scan_out`` shows
 
 The 5,901 scan flip-flops cover every register but the four reset
 synchronizer stages. ``scripts/scan_shift_sim`` shifted every chain of the
-final netlist with 0 errors. In the shift mode setup passes at every corner
-with at least +704 ps, and hold has the same 0.64 ps miss at FF as the
-functional mode (see Open items). Only the functional and shift modes are
-timed, so a capture cycle with ``test_mode`` = 1 has no timing of its own.
+final netlist with 0 errors. In the shift mode sign-off gives setup slack of
+at least +706.3 ps at every corner and hold slack of +10.49 ps at FF, on the
+same hold path as the functional mode. Only the functional and shift modes
+are timed, so a capture cycle with ``test_mode`` = 1 has no timing of its
+own.
 
 Port budgets
 ------------
@@ -424,7 +473,7 @@ the mean clock arrival at the block's registers.
      - bounded to 943 ps into the first synchronizer stage
      -
 
-.. list-table:: Port timing at sign-off, clean-checkout run of commit 2970765 (functional mode)
+.. list-table:: Port timing at sign-off, release run of commit 34f3509 (``runs/route_run5.rst``, functional mode)
    :header-rows: 1
 
    * - Check
@@ -432,40 +481,31 @@ the mean clock arrival at the block's registers.
      - TT
      - FF
    * - Worst output setup slack
-     - +35.1 ps
-     - +170.2 ps
-     - +243.0 ps
+     - +56.5 ps
+     - +188.4 ps
+     - +260.7 ps
    * - Worst output hold slack
-     - +113.3 ps
-     - +66.9 ps
-     - +39.8 ps
+     - +115.3 ps
+     - +67.9 ps
+     - +39.3 ps
    * - Worst setup slack over all paths, inputs included
-     - +3.5 ps
-     - +158.0 ps
-     - +235.2 ps
+     - +3.6 ps
+     - +159.1 ps
+     - +236.6 ps
 
 Open items
 ----------
 
-The clean-checkout run of commit 2970765 passed 25 sign-off checks, and the
-items below were open after it. The release run of commit a2a6e70 closed the
-first three (``runs/route_run4.rst``), and ``signoff/pending`` now lists
-only the Liberty models.
+None. The sign-off command of record on the release run of commit 34f3509
+(``signoff run signoff/lulo_sce.toml --record``) gave SIGNOFF PASS with 28
+checks passed. Frozen, antenna, rebuilt, levels, faults and record do not
+apply to this block. Every script of ``make own-checks`` passed, ``make
+handoff`` ended with HANDOFF CHECKS PASS, and ``signoff/pending`` is empty.
+The figures behind this are in ``runs/route_run5.rst``.
 
-.. list-table:: Open items, clean-checkout run of commit 2970765
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Hold at FF, both modes
-     - -0.64 ps at one scan input
-       (``compute/result_port/entry[2].content[42]``), 1 endpoint
-   * - Data slew at SS
-     - 4 pins over 320 ps, worst 368.6 ps at ``compute/sequencer/_1362_/B``
-   * - SRAM clock offset at SS (``scripts/clock_report``)
-     - ``compute/buffers/in0_lo`` 0.4 ps before the register mean, against
-       20 to 60 ps; the mean of the ten is 36.4 ps
-   * - Liberty models
-     - not built by this run's ``make signoff``. Built afterwards from its
-       results by ``make handoff``, they fail the comparison of
-       clock-to-output with the block (see Timing models)
+Note that the sign-off call inside that run's ``make signoff`` stopped at
+once and checked nothing, because it asked for ``--record`` and
+``--release`` together. The command refuses that pair, since a release run
+compares its figures with a record written in an earlier run. The sign-off
+of record above was run on its own on the same build, with ``--record`` and
+without ``--release``.

@@ -526,20 +526,20 @@ each end. A hard blockage fills each channel, and a soft one 10 um deep and
      - N
      - west, towards the detector and scheduler
 
-.. list-table:: Area, clean-checkout run of commit 2970765
+.. list-table:: Area, release run of commit 34f3509 (``runs/route_run5.rst``)
    :header-rows: 1
 
    * - Measure
      - Value
      - Source
    * - Utilization as specified (cells without taps, fill, tree and repair cells, plus macros, over the core)
-     - 53.34% (7,024.4 + 7,525.1 um2 over 27,279.5 um2)
+     - 53.34% (7,024.5 + 7,525.1 um2 over 27,279.5 um2)
      - ``scripts/check_floorplan`` on the final database
    * - All placed standard cells, taps and macros over the core
-     - 56.9% (cells without taps 7,921.0 um2, macros 7,525.1 um2)
+     - 57.8% (cells without taps 8,176.9 um2, macros 7,525.1 um2)
      - sign-off (``utilisation_pct``, ``cell_area_um2``)
    * - Placed standard cells
-     - 61,986
+     - 65,331
      - ``scripts/vt_mix``
 
 .. figure:: ../runs/route_run5.png
@@ -666,7 +666,7 @@ the register mean and were left as they were.
 The extracted figures below come from ``scripts/clock_report`` on the final
 database and SPEF.
 
-.. list-table:: Clock tree of ``clk``, clean-checkout run of commit 2970765 (extracted)
+.. list-table:: Clock tree of ``clk``, release run of commit 34f3509 (``runs/route_run5.rst``, extracted)
    :header-rows: 1
 
    * - Measure
@@ -674,33 +674,33 @@ database and SPEF.
      - TT
      - FF
    * - Registers (4,373), mean insertion
-     - 411.8 ps
-     - 293.6 ps
-     - 225.9 ps
+     - 409.5 ps
+     - 291.7 ps
+     - 224.4 ps
    * - Register skew
-     - 72.3 ps
-     - 76.5 ps
-     - 78.3 ps
+     - 68.1 ps
+     - 63.3 ps
+     - 65.9 ps
    * - SRAMs before the register mean, mean of ten (target 40, each 20 to 60)
-     - 36.4 ps
+     - 38.5 ps
+     - 38.4 ps
      - 37.5 ps
-     - 37.2 ps
    * - SRAM latest against the mean
-     - ``in0_lo`` 0.4 ps before (fails)
-     - each within 20 to 60 ps
-     - each within 20 to 60 ps
+     - 25.5 ps before
+     - 28.1 ps before
+     - 22.7 ps before
    * - Port registers (326), offset from the mean (limit 30 ps)
-     - -25.8 to +7.6 ps
-     - -25.6 to +7.3 ps
-     - -26.0 to +6.2 ps
+     - -20.7 to +15.3 ps
+     - -22.2 to +4.9 ps
+     - -23.5 to +3.1 ps
    * - Register clock slew, largest (limit 60 ps at TT)
-     - 52.8 ps
-     - 49.0 ps
-     - 48.3 ps
+     - 50.5 ps
+     - 45.9 ps
+     - 44.6 ps
 
-Sign-off measures the port registers on ``clk`` within 21.9 ps of the mean at
-SS. The one SRAM that misses its window, ``in0_lo``, still meets hold at
-every corner in sign-off.
+Sign-off's clocks check measures the port registers on ``clk`` within
+20.5 ps of the mean at SS and 21.4 ps at FF. Every SRAM arrives 20 to 60 ps
+before the register mean at every corner.
 
 Vt mix and leakage
 ------------------
@@ -775,16 +775,14 @@ paper in these ways:
 - It checks hold as well as setup, and it stops after a fixed number of
   rounds rather than when no gate can move.
 
-In the clean-checkout run of commit 2970765 the first call took setup at SS
-from +1.6 ps to -0.4 ps, and the setup repair after global routing closed
-it again. The table gives the counts and TT leakage that the script printed
-at each call, and the final database as ``scripts/vt_mix`` measures it. Both
-sum each cell's unconditional leakage groups of the TT Liberty, so their
-figures agree. The last row is ``scripts/vt_mix`` as of commit d41966a, run
-again on the final database of that run (``runs/handoff.rst``). It read
-23.48 uW in the run itself, when it still took OpenSTA's power report.
+In the release run of commit 34f3509 (``runs/route_run5.rst``) the first
+call left setup at SS at +7.7 ps, from +3.2 ps before it, and the ECO call
+took it from +5.8 to +3.6 ps. The table gives the counts and TT leakage that
+the script printed at each call, and the final database as
+``scripts/vt_mix`` measures it in ``make own-checks``. Both sum each cell's
+unconditional leakage groups of the TT Liberty, so their figures agree.
 
-.. list-table:: Leakage recovery, clean-checkout run of commit 2970765
+.. list-table:: Leakage recovery, release run of commit 34f3509 (``runs/route_run5.rst``)
    :header-rows: 1
 
    * - Point
@@ -794,35 +792,35 @@ again on the final database of that run (``runs/handoff.rst``). It read
      - TT leakage
      - Setup WNS, SS
    * - After the tree, before recovery
-     - 32,966 (54.1%)
-     - 6,551 (10.8%)
-     - 21,369 (35.1%)
-     - 296.38 uW
-     - +1.6 ps
+     - 36,027 (56.1%)
+     - 6,837 (10.6%)
+     - 21,408 (33.3%)
+     - 298.44 uW
+     - +3.2 ps
    * - After the tree, after 4 rounds
-     - 47,028 (77.2%)
-     - 11,319 (18.6%)
-     - 2,539 (4.2%)
-     - 52.95 uW
-     - -0.4 ps
+     - 50,889 (79.2%)
+     - 11,037 (17.2%)
+     - 2,346 (3.7%)
+     - 50.75 uW
+     - +7.7 ps
    * - ECO stage, before recovery
-     - 47,353 (76.4%)
-     - 11,941 (19.3%)
-     - 2,692 (4.3%)
-     - 56.73 uW
-     - +3.4 ps
+     - 51,211 (78.4%)
+     - 11,648 (17.8%)
+     - 2,472 (3.8%)
+     - 54.14 uW
+     - +5.8 ps
    * - ECO stage, after 1 round
-     - 50,147 (80.9%)
-     - 10,792 (17.4%)
-     - 1,047 (1.7%)
-     - 34.79 uW
-     - +3.5 ps
+     - 54,204 (83.0%)
+     - 10,091 (15.4%)
+     - 1,036 (1.6%)
+     - 34.38 uW
+     - +3.6 ps
    * - Final database, ``scripts/vt_mix``
-     - 50,147 (80.9%)
-     - 10,792 (17.4%)
-     - 1,047 (1.7%)
-     - 34.79 uW
-     - +3.46 ps (sign-off)
+     - 54,204 (83.0%)
+     - 10,091 (15.4%)
+     - 1,036 (1.6%)
+     - 34.38 uW
+     - +3.63 ps (sign-off)
 
 The limits of at most 32% SLVT and at least 30% RVT are met with wide
 margins.
