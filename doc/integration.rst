@@ -8,11 +8,11 @@ its south edge. ``clk`` runs at 1.06 GHz and ``pclk`` at 100 MHz. The ports,
 registers and their behaviour are in :doc:`interface`, and the floorplan,
 grid, clocking and timing plan in :doc:`spec`.
 
-Every figure below comes from the release run of commit 34f3509
-(``runs/route_run5.rst``), and each table names that run in its title. The
-run was made in a fresh clone: ``make route`` at commit 54b8671, then, after
-a fast-forward to 34f3509 that changed no input of the flow's stages,
-``make final``. The timing, power and IR figures are those of
+Every figure of the block below comes from the release run of commit
+34f3509 (``runs/route_run5.rst``), and each table of figures names that run
+in its title. The run was made in a fresh clone: ``make route`` at commit
+54b8671, then, after a fast-forward to 34f3509 that changed no input of the
+flow's stages, ``make final``. The timing, power and IR figures are those of
 ``signoff run signoff/lulo_sce.toml --record`` on that build, the clock,
 area, M7 and Vt figures come from ``make own-checks``, and the comparison of
 the timing models from ``make handoff``.
@@ -95,7 +95,8 @@ Once OpenSTA has timed a port net with parasitics, a later ``set_load`` on
 the port leaves its delay at the old load or drops the wire altogether. The
 run reads the SPEF again after every change of load. Before that was done,
 the block's own figures at 10 fF left out the port wire (up to 34 ps on the
-descriptor outputs), which had been counted against the earlier models.
+descriptor outputs of the placed rehearsal), which had been counted against
+the earlier models.
 
 How the views were found and first checked is in ``runs/handoff_models.rst``.
 
