@@ -508,5 +508,7 @@ Note that the sign-off call inside that run's ``make signoff`` stopped at
 once and checked nothing, because it asked for ``--record`` and
 ``--release`` together. The command refuses that pair, since a release run
 compares its figures with a record written in an earlier run. The sign-off
-of record above was run on its own on the same build, with ``--record`` and
-without ``--release``.
+of record above was run on its own on the same build, with ``--record``.
+A second run with ``--release`` on the same build, which applies the release
+bars and compares the figures with that record, also gave SIGNOFF PASS (29
+checks passed).

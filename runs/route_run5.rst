@@ -102,8 +102,10 @@ Sign-off
      - 0, 0
 
 The sign-off command with ``--release --out build/signoff_release`` was run
-again on the same build once the record was written; its verdict is in the
-README.
+again on the same build once the record was written. It applies the release
+bars and compares the figures with the record::
+
+   SIGNOFF PASS lulo_sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------
