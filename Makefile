@@ -25,7 +25,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 # Inputs by stage
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.v)) constraints/lulo_sce_flow.sdc
 FLOORPLAN_INPUTS = flow/slow_liberty.py flow/floorplan.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_check.tcl flow/scan_swap.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/clock_branches.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/vt_recover.tcl
 ROUTE_INPUTS =
 ECO_INPUTS = flow/eco.tcl flow/clock_retune.tcl flow/eco_route.tcl flow/vt_recover.tcl flow/check_wires.tcl
@@ -115,10 +115,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done | $(SLOW_LIBRARY)
 # the extracted block still misses, recovers leakage by Vt swaps, buffers
 # hold misses and routes their nets alone, fills, and writes 5_route.odb,
 # which the final stage reads. Endpoints with less hold slack than
-# ECO_HOLD_MARGIN (ps) get a buffer; a margin above zero also serves to try
-# the routing ECO on a block without misses. What the extracted result
-# still misses is buffered again, in up to ECO_HOLD_ROUNDS rounds in all.
-ECO_HOLD_MARGIN ?= 0
+# ECO_HOLD_MARGIN (ps) get a buffer. Its 1 ps keeps the extracted block a
+# little above sign-off's zero: the ECO's hold figure and sign-off's agreed
+# within 0.01 ps on release 1.1 (runs/route_run5.rst). What the extracted
+# result still misses is buffered again, in up to ECO_HOLD_ROUNDS rounds in
+# all.
+ECO_HOLD_MARGIN ?= 1
 ECO_HOLD_ROUNDS ?= 3
 export ECO_HOLD_MARGIN
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done | $(SLOW_LIBRARY)

@@ -73,10 +73,14 @@ export LULO_FLOW_DIR = $(PROJECT_DIR)/flow
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
-# Hold is repaired to 20 ps. On the routed run of 2970765 the worst hold
-# endpoints lost up to 19 ps between the global-route estimate and
-# extraction at FF (median 0.9 ps over 2,564 endpoints under 20 ps).
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 8 ps after the tree and after global routing. On the
+# routed run of 2970765, 99% of the 2,564 endpoints under 20 ps at FF lost
+# 7.8 ps or less between the global-route estimate and extraction (median
+# 0.9, largest 19.2; runs/closure_hold.rst). The few that lose more are
+# buffered after extraction by the ECO stage, which routes only their nets.
+# The 20 ps that covered the largest loss doubled the hold buffers
+# (runs/hold_buffers.rst).
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2

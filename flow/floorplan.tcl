@@ -40,7 +40,7 @@ proc macro_instance {pattern} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error FLW 901 "Macro pattern $pattern matches [llength $found] instances."
+    utl::error FLW 914 "Macro pattern $pattern matches [llength $found] instances."
   }
   return [lindex $found 0]
 }
@@ -140,4 +140,4 @@ for {set first 0} {$first < [llength $m7_tracks]} {incr first 300} {
   odb::dbObstruction_create $block $m7 $band_left [$die yMin] $band_right [$die yMax]
   incr band_count
 }
-utl::info FLW 902 "Reserved $band_count M7 bands of 100 tracks every 300 tracks."
+utl::info FLW 915 "Reserved $band_count M7 bands of 100 tracks every 300 tracks."

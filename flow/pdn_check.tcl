@@ -12,7 +12,7 @@ foreach obstruction [$block getObstructions] {
   }
 }
 if {![llength $bands]} {
-  utl::error FLW 921 "No reserved M7 band found."
+  utl::error FLW 916 "No reserved M7 band found."
 }
 set m7_shapes 0
 foreach net_name {VDD VSS} {
@@ -25,13 +25,13 @@ foreach net_name {VDD VSS} {
       foreach band $bands {
         lassign $band band_left band_right
         if {[$wire xMax] > $band_left && [$wire xMin] < $band_right} {
-          utl::error FLW 922 "$net_name M7 shape at x [ord::dbu_to_microns [$wire xMin]] enters a reserved band."
+          utl::error FLW 917 "$net_name M7 shape at x [ord::dbu_to_microns [$wire xMin]] enters a reserved band."
         }
       }
     }
   }
 }
-utl::info FLW 923 "$m7_shapes M7 supply shapes, none in the [llength $bands] reserved bands."
+utl::info FLW 918 "$m7_shapes M7 supply shapes, none in the [llength $bands] reserved bands."
 
 check_power_grid -net VDD
 check_power_grid -net VSS

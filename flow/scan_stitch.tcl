@@ -75,8 +75,65 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-# Scan flops by clock
+# Clock group of a scan flop, as the tree will see it: the clock gate that its
+# clock pin reaches first when traced back through buffers (gate:NAME), the
+# stream port registers, which get branches of their own after the tree
+# (port, flow/clock_branches.tcl), or the ungated tree of its clock (free).
+# Scan hops inside one group see the skew between neighbouring leaves of one
+# subtree; hops between groups see the offset between subtrees, which the
+# release 1.1 diagnosis measured at 16.9 ps median and up to 83.5 ps at FF
+# (runs/hold_buffers.rst).
+proc clock_group {inst port_registers} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        lassign [driver_of $net] kind driver
+        if {$kind ne "iterm"} {
+            break
+        }
+        set driver_inst [$driver getInst]
+        set master_name [[$driver_inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            return "gate:[$driver_inst getName]"
+        }
+        if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+            break
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    if {[dict exists $port_registers $inst]} {
+        return port
+    }
+    return free
+}
+
+# Stream port registers: the same selection as clock_branches::detach makes
+# before the tree, ungated registers on the clock port's net that a stream
+# port reaches through logic alone
+uplevel #0 [list source [file join $::env(LULO_FLOW_DIR) clock_branches.tcl]]
+set port_registers [dict create]
+set clk_net [[$block findBTerm $clock_branches::clock_port] getNet]
+foreach bterm [$block getBTerms] {
+    set stream 0
+    foreach pattern $clock_branches::stream_patterns {
+        if {[string match $pattern [$bterm getName]]} {
+            set stream 1
+        }
+    }
+    if {!$stream || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
+    foreach inst [clock_branches::cone_registers [$bterm getNet] $direction] {
+        set iterm [clock_branches::clock_iterm $inst]
+        if {$iterm ne "" && [$iterm getNet] eq $clk_net} {
+            dict set port_registers $inst 1
+        }
+    }
+}
+
+# Scan flops by clock and group
 set flops [dict create clk {} pclk {}]
+set groups [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -91,14 +148,20 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set group [clock_group $inst $port_registers]
     dict lappend flops $clock [list $inst $x $y]
+    dict lappend groups [list $clock $group] [list $inst $x $y]
 }
 
 # Chain order
-# Each clock's flops are cut into vertical stripes of equal count, one a chain.
-# A chain runs south through the west half of its stripe and back north through
-# the east half, so that both its ends lie near the scan pins on the north edge.
-# Within a half it snakes across bands of four rows.
+# Each clock's flops are laid out group by group, and the sequence is cut
+# into chains of equal length, so that a chain leaves a group only at the end
+# of one of the group's segments. The core is cut into ten columns, and a
+# segment holds the flops of one group within one column. The columns follow
+# one another west to east, each run along in the other direction from the
+# last, and within a column the segments follow their centroids. Within a
+# segment the flops snake across bands of four rows, entered from the end
+# nearer the previous segment's last flop.
 proc serpentine {members band heading} {
     set rows [dict create]
     foreach member $members {
@@ -116,18 +179,74 @@ proc serpentine {members band heading} {
             set row [lreverse $row]
         }
         foreach member $row {
-            lappend order [lindex $member 0]
+            lappend order $member
         }
         set eastward [expr {!$eastward}]
     }
     return $order
 }
 
+proc distance {a b} {
+    return [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+}
+
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set core [$block getCoreArea]
+# Ten columns of about 19.5 um. On the global placement of release 1.1 (dry
+# runs, runs/hold_buffers.rst) 6, 10, 16 and 24 columns gave 238, 335, 450
+# and 616 hops between groups for 25.5, 21.5, 19.7 and 18.3 mm of scan hops,
+# against 2,454 hops between groups and 12.7 mm for the order by location.
+set columns 10
+set column_width [expr {([$core xMax] - [$core xMin]) / $columns + 1}]
 set chains [dict create]
+set wirelength_dbu 0
 dict for {clock chain_numbers} $chains_per_clock {
-    set members [lsort -integer -index 1 [dict get $flops $clock]]
-    set total [llength $members]
+    # Segments: the flops of one group within one column, with their
+    # centroids, in a serpentine of columns
+    set segments [dict create]
+    dict for {key members} $groups {
+        lassign $key group_clock group
+        if {$group_clock ne $clock} {
+            continue
+        }
+        foreach member $members {
+            set column [expr {([lindex $member 1] - [$core xMin]) / $column_width}]
+            dict lappend segments [list $column $group] $member
+        }
+    }
+    set keyed {}
+    dict for {key members} $segments {
+        lassign $key column group
+        set sy 0
+        foreach member $members {
+            incr sy [lindex $member 2]
+        }
+        set cy [expr {$sy / [llength $members]}]
+        set along [expr {$column % 2 ? -$cy : $cy}]
+        lappend keyed [list $group $column $along [lsort -integer -index 1 $members]]
+    }
+    # lsort is stable: columns first, then along each column
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+
+    set sequence {}
+    set group_of [dict create]
+    foreach entry $keyed {
+        lassign $entry group column along members
+        set forward [serpentine $members $band south]
+        if {[llength $sequence]} {
+            set last [lindex $sequence end]
+            if {[distance $last [lindex $forward end]] < [distance $last [lindex $forward 0]]} {
+                set forward [lreverse $forward]
+            }
+        }
+        foreach member $forward {
+            dict set group_of [lindex $member 0] $group
+        }
+        lappend sequence {*}$forward
+    }
+
+    set total [llength $sequence]
     set count [llength $chain_numbers]
     if {$total < 2 * $count} {
         error "$total scan flops on $clock are too few for $count chains"
@@ -136,29 +255,75 @@ dict for {clock chain_numbers} $chains_per_clock {
     foreach chain $chain_numbers {
         set end [expr {$start + ($total - $start) / $count - 1}]
         incr count -1
-        set stripe [lrange $members $start $end]
+        set members [lrange $sequence $start $end]
         set start [expr {$end + 1}]
 
-        set half [expr {[llength $stripe] / 2}]
-        set order [concat \
-            [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band south] \
-            [serpentine [lrange $stripe $half end] $band north]]
-
+        set order {}
+        foreach member $members {
+            lappend order [lindex $member 0]
+        }
         for {set j [expr {[llength $order] - 1}]} {$j > 0} {incr j -1} {
             if {![matches_any [[lindex $order $j] getName] $first_stage_patterns]} {
                 break
             }
         }
         set order [concat [lreplace $order $j $j] [list [lindex $order $j]]]
-        dict set chains $chain [list $clock $order]
+
+        set across 0
+        set previous ""
+        foreach inst $order {
+            if {$previous ne ""} {
+                if {[dict get $group_of $inst] ne [dict get $group_of $previous]} {
+                    incr across
+                }
+                lassign [$previous getLocation] x0 y0
+                lassign [$inst getLocation] x1 y1
+                incr wirelength_dbu [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            set previous $inst
+        }
+        dict set chains $chain [list $clock $order $across]
     }
+}
+utl::info FLW 919 [format "Scan stitch: %d clock groups, %d hops between groups, %.0f um of hops between flops" \
+    [dict size $groups] [tcl::mathop::+ 0 {*}[lmap {chain entry} $chains {lindex $entry 2}]] \
+    [ord::dbu_to_microns $wirelength_dbu]]
+
+# A dry run (SCAN_STITCH_DRY=1, on a database that is already stitched) only
+# compares the order above with the chains that the database holds.
+if {[info exists ::env(SCAN_STITCH_DRY)] && $::env(SCAN_STITCH_DRY)} {
+    set group_of_inst [dict create]
+    dict for {key members} $groups {
+        foreach member $members {
+            dict set group_of_inst [lindex $member 0] [lindex $key 1]
+        }
+    }
+    set hops 0
+    set across 0
+    set wirelength_dbu 0
+    dict for {inst group} $group_of_inst {
+        lassign [driver_of [[$inst findITerm SI] getNet]] kind driver
+        if {$kind ne "iterm" || ![dict exists $group_of_inst [$driver getInst]]} {
+            continue
+        }
+        incr hops
+        if {[dict get $group_of_inst [$driver getInst]] ne $group} {
+            incr across
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        incr wirelength_dbu [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    utl::info FLW 919 [format "Scan stitch in the database: %d hops, %d between groups, %.0f um of hops between flops" \
+        $hops $across [ord::dbu_to_microns $wirelength_dbu]]
+    return
 }
 
 # Stitch
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set description {}
 dict for {chain entry} [lsort -integer -stride 2 -index 0 $chains] {
-    lassign $entry clock order
+    lassign $entry clock order across
 
     # Scan input through a port buffer
     set input_port [$block findBTerm "scan_in\[$chain\]"]
@@ -238,7 +403,7 @@ dict for {chain entry} [lsort -integer -stride 2 -index 0 $chains] {
 
     set length [llength $order]
     lappend description [list $chain $clock $length [expr {$length % 2}]]
-    puts "scan_stitch: chain $chain on $clock, $length flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+    puts "scan_stitch: chain $chain on $clock, $length flops, $across hops between clock groups, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
 # Chain description for the scan shift simulation

@@ -1,6 +1,7 @@
 # Shared loader for the diagnosis scripts: DIAG_DB, DIAG_CORNER (SS, TT, FF),
-# optional DIAG_SPEF. Reads the kit's Liberty of one corner, the macros' views
-# and the func constraints with the tree marked as built.
+# optional DIAG_SPEF and DIAG_SDC. Reads the kit's Liberty of one corner, the
+# macros' views and the func constraints (or DIAG_SDC) with the tree marked as
+# built.
 set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 read_db $::env(DIAG_DB)
 set block [ord::get_db_block]
@@ -18,7 +19,11 @@ foreach name {fakeram_256x64 fakeram7_64x256 fakeram7_256x32} {
     read_liberty [file join $kit_libs $name.lib]
 }
 set ::clock_tree_built 1
-read_sdc [file join $root constraints lulo_sce_func.sdc]
+if {[info exists ::env(DIAG_SDC)] && $::env(DIAG_SDC) ne ""} {
+    read_sdc $::env(DIAG_SDC)
+} else {
+    read_sdc [file join $root constraints lulo_sce_func.sdc]
+}
 if {[info exists ::env(DIAG_SPEF)] && $::env(DIAG_SPEF) ne ""} {
     read_spef $::env(DIAG_SPEF)
 } else {
