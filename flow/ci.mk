@@ -9,6 +9,7 @@ GLOBAL_PLACE_ODB = $(RESULTS)/3_3_place_gp.odb
 # globally placed database, whose scan chains are already stitched.
 .PHONY: ci ci-signoff ci-place
 ci:
+	scripts/message_numbers flow/*.tcl flow/diag/*.tcl
 	$(MAKE) -j2 ci-signoff ci-place
 
 ci-signoff:
