@@ -100,7 +100,7 @@ proc sequential {name} {
 # leakage_power group without a when condition, summed over both rails.
 array set leakage {}
 foreach vt {R L SL} {
-  foreach file [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}VT_TT_nldm_2*.lib*] {
+  foreach file [lsort [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}VT_TT_nldm_2*.lib*]] {
     if {[string match *.gz $file]} {
       set channel [open "|gzip -dc $file"]
     } else {
@@ -262,6 +262,21 @@ foreach library [$db getLibs] {
     }
     lappend family($base|$fast|$vt) [list $strength $name]
   }
+}
+
+# Instances in name order. Arrays keyed by instance handles list them in an
+# order that follows the handles' addresses, which change from run to run,
+# so every list whose order can decide a tie is put in name order first.
+proc by_name {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
 }
 
 proc mterm_names {name} {
@@ -429,7 +444,7 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   foreach inst [array names penalty_of] {
     set largest_penalty [expr {max($largest_penalty, $penalty_of($inst))}]
   }
-  set candidates [array names weight]
+  set candidates [by_name [array names weight]]
   if {[llength $candidates] == 0} {
     puts "Round $round: no candidates left"
     break
@@ -552,7 +567,7 @@ for {set round 1} {$round <= $round_limit} {incr round} {
   foreach inst [array names previous] {
     lappend watched {*}[fanin_drivers $inst]
   }
-  set watched [lsort -unique $watched]
+  set watched [by_name [lsort -unique $watched]]
   set undone 0
   for {set pass 1} {$pass <= 10} {incr pass} {
     set failed {}
@@ -596,7 +611,7 @@ for {set round 1} {$round <= $round_limit} {incr round} {
       break
     }
     set suspects {}
-    foreach moved [array names suspect] {
+    foreach moved [by_name [array names suspect]] {
       lappend suspects [list $suspect($moved) $moved]
     }
     set suspects [lsort -real -index 0 $suspects]
