@@ -114,22 +114,139 @@ switch -- $::env(HANDOFF_VIEW) {
     read_spef $spef
     read_sdc $model_sdc
 
-    # The model is written before any other timing is asked for.
+    # write_timing_model swaps the derates out while it times the block, so
+    # its view is nominal. It is written before any other timing is asked for
+    # and gives the pins, the arcs and their index points, and every arc is
+    # then measured on the block with the derates of the constraints.
     set raw_model $::env(REPORTS_DIR)/handoff_model_$corner.lib
     write_timing_model -scene $corner $raw_model
+    set checks {}
+    set outputs {}
+    set trees {}
+    foreach line [split [exec python3 $::env(LULO_FLOW_DIR)/model_arcs.py arcs $raw_model] "\n"] {
+      set words [regexp -all -inline {\S+} $line]
+      switch -- [lindex $words 0] {
+        check {
+          lappend checks [lrange $words 1 3]
+        }
+        output {
+          dict lappend outputs [lindex $words 1] [lrange $words 2 3]
+        }
+        tree {
+          dict set trees [lindex $words 1] 1
+        }
+        default {
+          error "model arcs: line not understood: $line"
+        }
+      }
+    }
 
-    # The block's own port timing, with and without the 5% OCV, for
-    # scripts/liberty_compare. write_timing_model leaves set_timing_derate and
-    # the clock uncertainty out, so the figures are taken without uncertainty.
-    set output_load 10.0
-    set_input_delay 0 -clock clk [stream_ports input]
-    set_output_delay 0 -clock clk [stream_ports output]
-    set_load $output_load [stream_ports output]
+    # Every figure is taken from a zero input delay and without clock
+    # uncertainty, as the model's arcs hold them.
     set_clock_uncertainty 0 [all_clocks]
+    foreach check $checks {
+      lassign $check port clock
+      set_input_delay 0 -clock $clock [get_ports $port]
+    }
+    set tables $::env(REPORTS_DIR)/handoff_arcs_$corner.txt
+    set record [open $tables w]
+
+    # Input setup and hold
+    foreach check $checks {
+      lassign $check port clock kind
+      set side [expr {$kind eq "setup" ? "max" : "min"}]
+      foreach edge {rise fall} {
+        set end [worst_path_end -path_delay $side -${edge}_from [get_ports $port]]
+        if {$end eq ""} {
+          continue
+        }
+        set capture [get_property [$end target_clk] name]
+        if {$capture ne $clock} {
+          error "$port: $kind $edge path is captured by $capture, its arc is to $clock"
+        }
+        puts $record [format "check %s %s %s %s %.5f" $port $clock $kind $edge [check_figure $end $side]]
+      }
+    }
+
+    # Clock insertion
+    dict for {key entry} [clock_insertion] {
+      lassign $key port figure edge
+      if {[dict exists $trees $port]} {
+        puts $record [format "tree %s %s %s %.5f" $port [lindex [split $figure _] end] $edge [lindex $entry 0]]
+      }
+    }
+
+    # Clock-to-output tables
+    # write_timing_model gives each output one arc from its latest path, so
+    # the earliest clock-to-output is lost, and it adds the port net's wire
+    # capacitance to the pin as well as to the table. Both tables of every
+    # clocked output arc are measured here instead, at the loads of the arc's
+    # own tables.
+    set clocks {}
+    foreach clock [all_clocks] {
+      dict set clocks [get_full_name [lindex [get_property $clock sources] 0]] $clock
+    }
+    set loads {}
+    dict for {output sources} $outputs {
+      foreach source $sources {
+        foreach load [split [lindex $source 1] ,] {
+          dict set loads $load 1
+        }
+      }
+    }
 
     # Once timed, a port net keeps the parasitics it had before a new
     # set_load, or loses them (its wire then leaves the port's timing), so the
-    # SPEF is read again after every set_load.
+    # SPEF is read again after every set_load. A port with one clocked arc
+    # takes its worst path, and one with two is searched by clock, since a
+    # -from search times the whole block anew.
+    set figures 0
+    foreach load [lsort -real [dict keys $loads]] {
+      set_load $load [all_outputs]
+      read_spef $spef
+      dict for {output sources} $outputs {
+        set port [get_ports $output]
+        foreach source $sources {
+          lassign $source clock_port points
+          if {$load ni [split $points ,]} {
+            continue
+          }
+          set from {}
+          if {[llength $sources] > 1} {
+            set from [list -from [dict get $clocks $clock_port]]
+          }
+          foreach side {max min} {
+            foreach edge {rise fall} {
+              set end [worst_path_end -path_delay $side {*}$from -${edge}_to $port]
+              if {$end eq ""} {
+                error "$output: no $side $edge path for its arc from $clock_port"
+              }
+
+              # A path's pins run back to the clock's source port.
+              set start [get_full_name [lindex [[$end path] pins] end]]
+              if {$start ne $clock_port} {
+                error "$output: $side $edge path starts at $start, its arc at $clock_port"
+              }
+              set arrival [sta::time_sta_ui [$end data_arrival_time]]
+              set slew [get_property $port slew_${side}_$edge]
+              puts $record [format "arc %s %s %s %s %s %.5f %.5f" $output $clock_port $side $edge $load $arrival $slew]
+              incr figures
+            }
+          }
+        }
+      }
+    }
+    close $record
+    utl::info FLW 952 "Model: [llength $checks] input checks, [dict size $trees] clock insertions and $figures clock-to-output figures at [dict size $loads] loads measured with OCV."
+
+    # The block's own port timing, with its OCV and without, for
+    # scripts/liberty_compare
+    set output_load 10.0
+    foreach clock {clk pclk} {
+      set_input_delay 0 -clock $clock [clocked_ports $clock input]
+      set_output_delay 0 -clock $clock [clocked_ports $clock output]
+    }
+    set_load $output_load [all_outputs]
     read_spef $spef
     set record [open $::env(REPORTS_DIR)/handoff_ports_$corner.txt w]
     puts $record [format "conditions period %.3f load %.1f" [sta::time_sta_ui [[sta::find_clock clk] period]] $output_load]
@@ -138,79 +255,7 @@ switch -- $::env(HANDOFF_VIEW) {
     write_port_timing $record nominal [port_timing]
     close $record
 
-    # Clock-to-output tables
-    # write_timing_model gives each output one arc from its latest path, so
-    # the earliest clock-to-output is lost, and it adds the port net's wire
-    # capacitance to the pin as well as to the table. Both tables of every
-    # clocked output arc are measured here instead, at the model's own loads
-    # on the port, without OCV as the rest of the model.
-    set channel [open $raw_model]
-    set text [read $channel]
-    close $channel
-    if {![regexp {variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\)} $text -> loads]} {
-      error "no output load template in $raw_model"
-    }
-
-    # The model's clocked output arcs, by output and clock port
-    set arcs {}
-    set pin ""
-    set related ""
-    foreach line [split $text "\n"] {
-      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set related ""
-      } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
-      } elseif {[string match "*timing_type : rising_edge;*" $line]} {
-        dict lappend arcs $pin $related
-      }
-    }
-    set clocks {}
-    foreach clock [all_clocks] {
-      dict set clocks [get_full_name [lindex [get_property $clock sources] 0]] $clock
-    }
-
-    # A port with one clocked arc takes its worst path, and one with two is
-    # searched by clock, since a -from search times the whole block anew.
-    set tables $::env(REPORTS_DIR)/handoff_arcs_$corner.txt
-    set record [open $tables w]
-    set figures 0
-    foreach load [split $loads ,] {
-      set load [string trim $load]
-      set_load $load [all_outputs]
-      read_spef $spef
-      dict for {output sources} $arcs {
-        set port [get_ports $output]
-        if {[get_property $port direction] ne "output"} {
-          continue
-        }
-        foreach source $sources {
-          set from {}
-          if {[llength $sources] > 1} {
-            set from [list -from [dict get $clocks $source]]
-          }
-          foreach side {max min} {
-            foreach edge {rise fall} {
-              set end [worst_path_end -path_delay $side {*}$from -${edge}_to $port]
-              if {$end eq ""} {
-                error "$output: no $side $edge path for its arc from $source"
-              }
-
-              # A path's pins run back to the clock's source port.
-              set start [get_full_name [lindex [[$end path] pins] end]]
-              if {$start ne $source} {
-                error "$output: $side $edge path starts at $start, its arc at $source"
-              }
-              set arrival [sta::time_sta_ui [$end data_arrival_time]]
-              set slew [get_property $port slew_${side}_$edge]
-              puts $record [format "arc %s %s %s %s %s %.5f %.5f" $output $source $side $edge $load $arrival $slew]
-              incr figures
-            }
-          }
-        }
-      }
-    }
-    close $record
-    utl::info FLW 952 "Model: $figures clock-to-output figures measured at [llength [split $loads ,]] loads."
-    exec python3 $::env(LULO_FLOW_DIR)/model_arcs.py $raw_model $tables \
+    exec python3 $::env(LULO_FLOW_DIR)/model_arcs.py views $raw_model $tables \
       $out/${name}_${corner}_max.lib $out/${name}_${corner}_min.lib >@ stdout 2>@ stderr
   }
   default {
