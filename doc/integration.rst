@@ -13,9 +13,12 @@ Every figure of the block below comes from the release run of commit
 in its title. The run was made in a fresh clone: ``make route`` at commit
 54b8671, then, after a fast-forward to 34f3509 that changed no input of the
 flow's stages, ``make final``. The timing, power and IR figures are those of
-``signoff run signoff/lulo_sce.toml --record`` on that build, the clock,
-area, M7 and Vt figures come from ``make own-checks``, and the comparison of
-the timing models from ``make handoff``.
+``signoff run signoff/lulo_sce.toml --record`` on that build, and the clock,
+area, M7 and Vt figures come from ``make own-checks``. The timing models are
+the exception. The views now carry the block's OCV, which those of the
+release run did not, and their figures come from a test run of ``make
+handoff`` at commit 584cbd1 on a copy of the release build. The release
+run's own figures for them are still to be taken.
 
 Hand-off views
 --------------
@@ -46,12 +49,13 @@ of its own.
        delays refer to the register nearest the mean clock arrival)
    * - ``lulo_sce_slow_max.lib``, ``lulo_sce_slow_min.lib``,
        ``lulo_sce_fast_max.lib``, ``lulo_sce_fast_min.lib``
-     - timing models at SS and FF, a view of the latest and one of the
-       earliest paths for each corner (see Timing models)
+     - timing models at SS and FF with the block's OCV, a view of the latest
+       and one of the earliest paths for each corner (see Timing models)
    * - ``lulo_sce_ports_slow.txt``, ``lulo_sce_ports_fast.txt``
-     - the block's own clock-to-output (latest and earliest) at every stream
-       output and setup and hold at every stream input, with and without
-       the 5% OCV, for a 10 fF load and no clock uncertainty
+     - the block's own clock-to-output (latest and earliest) at every clocked
+       output, setup and hold at every clocked input, and the latest and
+       earliest clock insertion, each with the block's OCV and without it,
+       for a 10 fF load and no clock uncertainty
    * - ``lulo_sce_vt.txt``
      - cells and share per Vt of the final netlist, TT leakage before and
        after each recovery step, and the final timing of both modes
@@ -60,7 +64,8 @@ The target then checks the views. ``scripts/m7_bands`` holds the LEF to the
 reserved bands (no M7 shape of the LEF inside one) and to the block (every
 shape on M1 to M7 covered by an obstruction or a pin of the LEF).
 ``scripts/liberty_compare`` places each pair of views in a top of the same
-ports and holds its timing to the block's own at that corner, within 2 ps.
+ports and holds its timing to the block's own derated timing at that
+corner, within 2 ps.
 
 Timing models
 -------------
@@ -74,22 +79,59 @@ at the inputs and the same clock tree arcs, and differ only in their
 clock-to-output tables. One view cannot hold both, because an arc holds one
 table and OpenSTA keeps only the first of two arcs between the same pins.
 
+Every arc of the views carries the block's OCV as the block's own analysis
+sees it, with 0.95 early and 1.05 late on cells and nets and 0.90 and 1.10
+on the SRAM macros. Each arc takes the derates that make it pessimistic in
+the view where it is used.
+
+.. list-table:: Arcs of the timing models
+   :header-rows: 1
+
+   * - Arc
+     - Views
+     - Figure on the block
+   * - ``rising_edge`` at every clocked output
+     - latest path in ``_max``, earliest in ``_min``
+     - arrival at the port from the clock pin, clock and data both late in
+       ``_max`` and both early in ``_min``, at each load of the table
+   * - ``setup_rising`` at every clocked input
+     - both
+     - late data less early capture clock, plus the library setup time
+   * - ``hold_rising`` at every clocked input
+     - both
+     - late capture clock less early data, plus the library hold time
+   * - ``max_clock_tree_path``, ``min_clock_tree_path`` on ``clk`` and
+       ``pclk``
+     - both
+     - latest clock arrival at the registers with late derates, earliest
+       with early derates
+
+A path from an input or to an output shares no clock path with anything
+inside the block, so the figures hold no common-path credit. The top gives
+its own credit for the clock path up to the block's clock pins. The setup
+arcs of ``rst_n`` and ``presetn`` stand for the 943 ps bounds into the reset
+synchronizers, counted as ``write_timing_model`` counts them (data arrival less
+clock arrival at the first stage, plus its setup time). The views carry no clock uncertainty, so
+the top sets its own on its clocks.
+
 ``flow/handoff.tcl`` writes each pair in an OpenROAD run that loads only its
 corner, because with SS and FF loaded together the fast view took the slow
 corner's clock-to-output and hid hold misses at the top. The run reads the
 final SPEF and the functional constraints as resolved on the routed block,
 with every ``set_driving_cell`` and ``-reference_pin`` taken out, since the
 top times its own drivers. (``set_drive 0`` does not undo a driving cell in
-the installed OpenSTA, so the lines are taken out of the constraint text.) It
-then calls ``write_timing_model`` and keeps its input arcs. The output arcs
-of ``write_timing_model`` hold one table each, from the latest path, so the
-earliest clock-to-output is lost. The run therefore times every clocked
-output arc on the block itself at each of the model's seven loads (1.44 to
-92.16 fF), for the latest and the earliest path and both edges, and
-``flow/model_arcs.py`` writes those tables into the two views. The output
-pins carry no capacitance in the views, because the tables already include
-the port's own wire. The arcs include the block's clock insertion, and
-neither view carries OCV or clock uncertainty.
+the installed OpenSTA, so the lines are taken out of the constraint text.)
+It then calls ``write_timing_model``, which gives the pins, the arcs and
+their table points. That command swaps the derates out while it times the
+block, and it keeps only the latest path of each output, so none of its
+figures is used. The run times every arc of the view on the block itself
+with the derates in place: each clocked output at each load of its own
+table (1.44 to 1,474.56 fF in the test run), for the latest and the
+earliest path and both edges, every setup and hold arc, and the clock
+insertion. ``flow/model_arcs.py`` writes those figures into the two views,
+and it stops on an arc of a kind that has no figure from the block, so that
+no arc can leave nominal. The output pins carry no capacitance in the views, because
+the tables already include the port's own wire.
 
 Once OpenSTA has timed a port net with parasitics, a later ``set_load`` on
 the port leaves its delay at the old load or drops the wire altogether. The
@@ -98,55 +140,119 @@ the block's own figures at 10 fF left out the port wire (up to 34 ps on the
 descriptor outputs of the placed rehearsal), which had been counted against
 the earlier models.
 
-How the views were found and first checked is in ``runs/handoff_models.rst``.
+How the views were found and checked is in ``runs/handoff_models.rst``.
 
-In the release run of commit 34f3509 both pairs passed
-``scripts/liberty_compare``. Each corner has 1,196 port figures on both
-sides (202 clock-to-output figures of each kind and 396 setup and hold
-figures each), and none differs from the block's own by more than 2 ps. The
-models carry no OCV, so the last column gives how far each class is
-optimistic against the block with its 5% OCV. The top must cover that with
-its own derate.
+Derate at the top
+~~~~~~~~~~~~~~~~~
 
-.. list-table:: Timing models against the block, release run of commit 34f3509 (``runs/route_run5.rst``, 10 fF load, no clock uncertainty)
+The top keeps its own derate on its own cells and nets but must not apply
+it to the block's cell, whose arcs already hold the block's OCV. It sets
+1.0 on the block's library cell for cell delays, and for timing checks too
+if it derates those:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay -cell_check 1.0 [get_lib_cells lulo_sce/lulo_sce]
+   set_timing_derate -late -cell_delay -cell_check 1.0 [get_lib_cells lulo_sce/lulo_sce]
+
+OpenSTA takes the derate of the cell that the instance is linked to, which
+is the cell of the view read with ``-max``, so the two lines also cover the
+``_min`` view (library ``lulo_sce_min``). The wire from the block's pin to
+the top's load and the clock path up to the block's clock pins belong to the
+top and keep its derate. Without the two lines, a top derate of 0.95 and
+1.05 counts the OCV twice. In the test run of commit 584cbd1 on the release
+build, the latest clock-to-output at SS then grew by up to 50.4 ps
+(``prdata[22]``), and the earliest fell by up to 31.7 ps (``desc_valid``),
+which hides hold margin. A check derate
+below 1.0 also shrank the block's hold constraints by up to 13.8 ps.
+
+Comparison with the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/liberty_compare`` reads each pair in a top of the same ports,
+derated as a top would be (0.95 and 1.05 on everything, 1.0 on the block's
+cell as above), and holds every figure of the views to the block's own
+derated figure within 2 ps. It covers every clocked port on ``clk`` and
+``pclk`` at 10 fF and the clock insertion of both clocks. It also holds the
+block's figures to their nominal ones, so that views written from
+constraints that have lost their derates fail.
+
+In the test run of commit 584cbd1 both pairs passed. Each corner has 1,592 figures on both
+sides (288 clock-to-output figures of each kind, 506 setup, 502 hold and 4
+clock insertion figures of each kind), and none differs from the block's own
+by more than 0.35 ps. The release run wrote its views before they carried
+OCV. Against the block's derated figures those views fail by up to 60.4 ps
+at SS (``runs/handoff_models.rst``), so the release run must be repeated
+for views with OCV, and its column below is still open.
+
+.. list-table:: Timing models against the block with its OCV, test run of ``make handoff`` at commit 584cbd1 on a copy of the release build of commit 34f3509 (``runs/handoff_models.rst``, 10 fF load, no clock uncertainty)
    :header-rows: 1
 
    * - Corner
      - Figure
-     - Worst model - block
-     - Model optimistic against the block with 5% OCV, up to
+     - Worst view - block, test run
+     - OCV over nominal, up to, test run
+     - Worst view - block, release run
    * - SS
      - Latest clock-to-output
-     - +0.25 ps (``desc_data[21]`` fall)
-     - 37.81 ps (``res_tvalid`` rise)
+     - +0.35 ps (``luma_tready`` fall)
+     - 48.03 ps (``prdata[22]`` fall)
+     - to be taken from the release run
    * - SS
      - Earliest clock-to-output
-     - -0.18 ps (``desc_data[20]`` fall)
+     - +0.23 ps (``pready`` fall)
      - 33.40 ps (``desc_valid`` rise)
+     - to be taken from the release run
    * - SS
      - Input setup
-     - 0.00 ps (``luma_tdata[38]`` fall)
-     - 34.26 ps (``luma_tvalid`` rise)
+     - 0.00 ps (``luma_tdata[88]`` fall)
+     - 60.38 ps (``paddr[5]`` rise)
+     - to be taken from the release run
    * - SS
      - Input hold
-     - 0.00 ps (``luma_tdata[107]`` rise)
-     - 27.31 ps (``luma_tdata[74]`` fall)
+     - 0.00 ps (``luma_tdata[13]`` fall)
+     - 27.76 ps (``scan_in[4]`` fall)
+     - to be taken from the release run
+   * - SS
+     - Clock insertion, latest
+     - 0.00 ps (``clk`` fall)
+     - 21.37 ps (``clk`` fall)
+     - to be taken from the release run
+   * - SS
+     - Clock insertion, earliest
+     - 0.00 ps (``clk`` rise)
+     - 14.72 ps (``clk`` fall)
+     - to be taken from the release run
    * - FF
      - Latest clock-to-output
-     - -0.13 ps (``desc_data[26]`` fall)
-     - 21.06 ps (``luma_tready`` fall)
+     - +0.14 ps (``desc_data[20]`` fall)
+     - 25.36 ps (``prdata[22]`` rise)
+     - to be taken from the release run
    * - FF
      - Earliest clock-to-output
-     - -0.14 ps (``desc_data[26]`` fall)
-     - 18.28 ps (``desc_valid`` fall)
+     - -0.13 ps (``desc_data[26]`` fall)
+     - 18.30 ps (``desc_valid`` fall)
+     - to be taken from the release run
    * - FF
      - Input setup
-     - 0.00 ps (``luma_tdata[16]`` fall)
-     - 19.18 ps (``res_tready`` fall)
+     - 0.00 ps (``luma_tdata[88]`` rise)
+     - 29.85 ps (``paddr[5]`` rise)
+     - to be taken from the release run
    * - FF
      - Input hold
-     - 0.00 ps (``luma_tdata[45]`` fall)
-     - 14.80 ps (``luma_tdata[72]`` fall)
+     - 0.00 ps (``luma_tdata[37]`` fall)
+     - 15.23 ps (``scan_in[4]`` fall)
+     - to be taken from the release run
+   * - FF
+     - Clock insertion, latest
+     - 0.00 ps (``clk`` fall)
+     - 12.80 ps (``clk`` fall)
+     - to be taken from the release run
+   * - FF
+     - Clock insertion, earliest
+     - 0.00 ps (``clk`` rise)
+     - 7.44 ps (``clk`` fall)
+     - to be taken from the release run
 
 Pins
 ----
@@ -497,12 +603,19 @@ the mean clock arrival at the block's registers.
 Open items
 ----------
 
-None. The sign-off command of record on the release run of commit 34f3509
+The timing models handed over from the release run of commit 34f3509 carry
+no OCV. ``make handoff`` must run again on the release build to write views
+with OCV and to fill in the release column of the comparison in Timing
+models. Nothing else is open.
+
+The sign-off command of record on the release run of commit 34f3509
 (``signoff run signoff/lulo_sce.toml --record``) gave SIGNOFF PASS with 28
 checks passed. Frozen, antenna, rebuilt, levels, faults and record do not
 apply to this block. Every script of ``make own-checks`` passed, ``make
-handoff`` ended with HANDOFF CHECKS PASS, and ``signoff/pending`` is empty.
-The figures behind this are in ``runs/route_run5.rst``.
+handoff`` ended with HANDOFF CHECKS PASS (with the comparison of that time,
+which held views without OCV to the block's nominal figures), and
+``signoff/pending`` is empty. The figures behind this are in
+``runs/route_run5.rst``.
 
 Note that the sign-off call inside that run's ``make signoff`` stopped at
 once and checked nothing, because it asked for ``--record`` and

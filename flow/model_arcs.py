@@ -77,7 +77,7 @@ def timing_groups(lines):
     """Each timing group of a pin, with the lines around it."""
     stack = []
     group = None
-    for number, line in enumerate(lines):
+    for line in lines:
         stripped = line.strip()
         if group is not None:
             group["lines"].append(line)

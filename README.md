@@ -140,11 +140,14 @@ command and the project's own checks.
   (`runs/closure_fast_arcs.rst`). The leakage recovery after routing reads
   its own hold figure from the SPEF without a corner, so its table shows
   +7.4 ps where the ECO stage's per-corner figure is +10.5 ps.
-- The Liberty views carry no OCV and no clock uncertainty, as
-  `write_timing_model` writes them. Against the block with its 5% OCV they
-  are up to 37.8 ps optimistic on clock-to-output and 34.3 ps on input
-  setup at SS, which the top must cover (`doc/integration.rst`). They were
-  read back only by OpenSTA.
+- The Liberty views of the release run carry no OCV. `make handoff` now
+  measures every arc of the views on the block with its derates, and the
+  top sets its derate on the block's cell to 1.0 (`doc/integration.rst`).
+  In a test run of commit 584cbd1 on a copy of the release build, both
+  pairs came within 0.35 ps of the block's derated figures and the release
+  views failed by up to 60.4 ps (`runs/handoff_models.rst`), but no release
+  run has written views with OCV yet. The views carry no clock uncertainty and
+  were read back only by OpenSTA.
 - In the installed OpenSTA a `set_load` on a port whose net has already been
   timed with SPEF parasitics keeps the old load or drops the wire. The
   hand-off reads the SPEF again after each `set_load`
