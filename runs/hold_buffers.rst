@@ -157,4 +157,5 @@ Fix
   the port-to-gated skew act on functional paths, which the smaller margin
   already relieves.
 
-The release 1.2 run (:doc:`route_run6`) gives the outcome.
+The run of 9938c45 (:doc:`route_run6`) ended with 1,508 hold buffers in
+all, 210 of them on scan hops.

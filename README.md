@@ -12,7 +12,16 @@ south west.
 
 ![Routed layout, release run](runs/route_run5.png)
 
-**Release 1.1 is commit 6925c4a.** The release run built the block from a
+**Release 1.1 is commit 6925c4a; its figures are below.** A run of commit
+9938c45 with scan chains stitched within clock groups and an 8 ps hold
+margin (`runs/route_run6.rst`, `runs/hold_buffers.rst`) gave SIGNOFF PASS
+with `--record` (28 checks) and every own check, with 1,508 hold buffers
+(6,339 in release 1.1), 7,831.7 um2 of cells, 79.63 mW, setup +2.04 ps and
+hold +3.03 ps at FF. It is not a release: its TT leakage of 35.72 uW misses
+the 34.38 uW of release 1.1, `make handoff` was not run on it, and
+`runs/signoff.csv` now holds its figures.
+
+ The release run built the block from a
 fresh clone into an empty build folder on a machine with no earlier build:
 commit 54b8671 through detailed routing, then commit 34f3509 for the ECO and
 final stages, the sign-off command, the own checks and `make handoff` (no
