@@ -217,8 +217,8 @@ if {$step eq "repair"} {
   # Leakage recovery on the routed block: Vt only
   set ::env(VT_RECOVERY_SPEF) $spef
   set ::env(VT_RECOVERY_DOWNSIZE) 0
-  set ::env(VT_RECOVERY_SETUP_MARGIN) 3.0
-  set ::env(VT_RECOVERY_ROUNDS) 1
+  set ::env(VT_RECOVERY_SETUP_MARGIN) 1.5
+  set ::env(VT_RECOVERY_ROUNDS) 3
   set ::env(VT_RECOVERY_OUTPUT) none
   set ::env(VT_RECOVERY_STRICT) 0
   source $::env(LULO_FLOW_DIR)/vt_recover.tcl
