@@ -111,7 +111,9 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done | $(SLOW_LIBRARY)
 	$(ORFS) do-cts
 	touch $@
 
-# Detailed routing ends at 5_2_route.odb. The ECO stage repairs what setup
+# Detailed routing ends at 5_2_route.odb. The ECO stage first brings stream
+# port register branches back near the register mean (5_2_eco.odb, extracted
+# again), then repairs what setup
 # the extracted block still misses, recovers leakage by Vt swaps, buffers
 # hold misses and routes their nets alone, fills, and writes 5_route.odb,
 # which the final stage reads. Endpoints with less hold slack than
@@ -131,6 +133,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done | $(SLOW_LIBRARY)
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done | $(SLOW_LIBRARY)
 	rm -f $@ $(LOGS)/5_3_eco_check_*.log $(LOGS)/5_3_eco_hold_*.log
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
+	ECO_STEP=branches $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_branches
+	ECO_STEP=extract ECO_EXTRACT_DB=5_2_eco.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract_branches
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	CHECK_WIRES_BEFORE=$(RESULTS)/5_2_route.odb CHECK_WIRES_AFTER=$(RESULTS)/5_route.odb \
 		openroad -no_init -no_splash -exit flow/check_wires.tcl 2>&1 | tee $(LOGS)/5_3_eco_wires.log

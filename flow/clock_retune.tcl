@@ -138,3 +138,134 @@ proc clock_retune::run {reread} {
     $reread
     return $swaps
 }
+
+# Stream port register branches on the extracted block
+#
+# The plan puts the registers on stream port paths within 30 ps of the
+# register mean. Each cluster of them hangs on a branch buffer
+# (clock_branches.tcl) that is tuned on placement parasitics, and routing
+# moves branches apart: on the run of 9938c45 clkbranch_port_23 stood 0.4 ps
+# from the mean at global route and 34.4 ps before it once extracted, with
+# the slowest Vt on every buffer of its branch. A branch that is late beyond
+# port_band_ps takes faster Vt on its own buffers, which keeps the routing;
+# one that is early beyond it takes one more delay stage, in front of its
+# branch buffer, where that stage's delay (port_stage_ps) brings it nearer
+# the mean. The stages are routed by the ECO's
+# router; the block is extracted again before the other repairs.
+namespace eval clock_retune {
+    variable port_band_ps 20.0
+    # A delay stage next to the branch buffer drives only that buffer's
+    # input. On the run of 9938c45 one such stage moved clkbranch_port_23
+    # by 34 ps at SS with derates (-35.5 to -1.5 ps), about 32 ps nominal.
+    # The branch's own stages drive the wires between them and measure 54 to
+    # 58 ps input to input, so they give no estimate.
+    variable port_stage_ps 32.0
+    variable port_rounds 6
+}
+
+proc clock_retune::port_branches {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkbranch_port_[0-9]+$} [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc clock_retune::sink_arrival {final} {
+    set total 0.0
+    set count 0
+    # Sink names hold brackets, so the pins are found from the net
+    foreach pin [get_pins -of_objects [get_nets [[[$final findITerm Y] getNet] getName]] -filter "direction==input"] {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# A pin of a branch buffer (their names hold no brackets or slashes)
+proc clock_retune::iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Buffers of a port branch, from the branch buffer back to its tap
+proc clock_retune::port_chain {final} {
+    set cells [list $final]
+    set net [[$final findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbranch_* [[$driver getInst] getName]]} {
+            break
+        }
+        lappend cells [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $cells
+}
+
+# Returns the branch buffers that take a new delay stage, each with its
+# offset and the expected stage delay. Late branches are moved here by Vt.
+proc clock_retune::port_retune {reread} {
+    variable port_band_ps
+    variable port_stage_ps
+    variable port_rounds
+    set macros [macros]
+    unset_timing_derate
+    set stages {}
+    set stuck [dict create]
+    for {set round 1} {$round <= $port_rounds} {incr round} {
+        set mean [register_mean $macros]
+        set moved 0
+        foreach final [port_branches] {
+            set name [$final getName]
+            set offset [expr {[sink_arrival $final] - $mean}]
+            if {$round == 1} {
+                utl::info FLW 944 [format "Port branch %s: %.1f ps from the register mean" $name $offset]
+            }
+            if {abs($offset) <= $port_band_ps || [dict exists $stuck $name]} {
+                continue
+            }
+            set chain [port_chain $final]
+            if {$offset > 0} {
+                # Late: a faster Vt, the branch buffer first (the finest step)
+                set done 0
+                foreach inst $chain {
+                    set master [swap_master $inst faster]
+                    if {$master ne ""} {
+                        utl::info FLW 945 [format "Port branch %s at %.1f ps: %s to %s" $name $offset \
+                            [$inst getName] [$master getName]]
+                        $inst swapMaster $master
+                        set done 1
+                        incr moved
+                        break
+                    }
+                }
+                if {!$done} {
+                    dict set stuck $name 1
+                    utl::warn FLW 946 [format "Port branch %s at %.1f ps: no faster Vt left" $name $offset]
+                }
+            } else {
+                # Early: one more stage, where its delay brings the branch
+                # nearer.
+                set step $port_stage_ps
+                dict set stuck $name 1
+                if {$step > 0 && abs($offset + $step) < abs($offset)} {
+                    lappend stages [list $final $offset $step]
+                    utl::info FLW 947 [format "Port branch %s at %.1f ps: one delay stage of %.1f ps" $name $offset $step]
+                } else {
+                    utl::warn FLW 953 [format "Port branch %s at %.1f ps: a stage of %.1f ps would not bring it nearer" \
+                        $name $offset $step]
+                }
+            }
+        }
+        if {!$moved} {
+            break
+        }
+        $reread
+    }
+    read_sdc $::env(LULO_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    $reread
+    return $stages
+}

@@ -1,12 +1,15 @@
 # ECO on the routed database
 #
 # Runs in sessions of its own. With ECO_STEP=extract the first extracts the
-# detailed-routed block and writes its SPEF, and nothing else. The second
-# reads the block and that SPEF, moves SRAM clock branches back into their
-# window, repairs what is left of setup by Vt swaps,
+# detailed-routed block and writes its SPEF, and nothing else. With
+# ECO_STEP=branches the second reads the block and that SPEF, brings stream
+# port register branches back near the register mean and writes
+# 5_2_eco.odb, which ECO_STEP=extract with ECO_EXTRACT_DB=5_2_eco.odb
+# extracts again. The third reads 5_2_eco.odb and its SPEF, moves SRAM clock
+# branches back into their window, repairs what is left of setup by Vt swaps,
 # recovers leakage by Vt swaps, buffers the hold misses and routes only the
 # nets that the buffers changed, places fill and writes the flow's
-# 5_route.odb. With ECO_STEP=check a third session extracts that result,
+# 5_route.odb. With ECO_STEP=check a last session extracts that result,
 # reports its timing and warns (FLW-0937) of hold misses left. A rerouted
 # net can come out faster than it was, so ECO_STEP=hold then buffers those
 # again on 5_route.odb and its extraction. extract_parasitics drops the
@@ -21,7 +24,7 @@ set hold_list $::env(REPORTS_DIR)/5_eco_hold.txt
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
 
 if {$step eq "extract"} {
-  load_design 5_2_route.odb 5_1_grt.sdc
+  load_design [expr {[info exists ::env(ECO_EXTRACT_DB)] ? $::env(ECO_EXTRACT_DB) : "5_2_route.odb"}] 5_1_grt.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -79,8 +82,10 @@ if {$step eq "hold"} {
   load_design 5_route.odb 5_1_grt.sdc
   set spef $::env(RESULTS_DIR)/5_route.spef
   remove_fillers
-} else {
+} elseif {$step eq "branches"} {
   load_design 5_2_route.odb 5_1_grt.sdc
+} else {
+  load_design 5_2_eco.odb 5_1_grt.sdc
 }
 set ::clock_tree_built 1
 read_sdc $::env(LULO_FLOW_SDC)
@@ -99,6 +104,66 @@ proc reread {} {
 
 reread
 lassign [summary "before"] setup hold
+
+# Stream port register branches, in a session of their own ahead of the
+# repair: a branch that takes a delay stage is routed here, and the block is
+# extracted again before the repairs read it.
+if {$step eq "branches"} {
+  source $::env(LULO_FLOW_DIR)/clock_retune.tcl
+  set clock_branches_delay_buffer BUFx2_ASAP7_75t_R
+  set stages [clock_retune::port_retune reread]
+  summary "after the port register branches' Vt"
+  if {[llength $stages]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set buffers {}
+    foreach item $stages {
+      lassign $item final offset step
+      set pin [get_pins [clock_retune::iterm_name [$final findITerm A]]]
+      set box [$final getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $clock_branches_delay_buffer -load_pins $pin -location [list $x $y] \
+        -buffer_name [$final getName]_eco_delay -net_name [$final getName]_eco_delay_net
+      set buffer [[[$final findITerm A] getNet] getFirstOutput]
+      [[$final findITerm A] getNet] setSigType CLOCK
+      lappend buffers [$buffer getInst]
+      utl::info FLW 948 [format "ECO: %s in front of %s (%.1f ps from the mean)" [[$buffer getInst] getName] \
+        [$final getName] $offset]
+    }
+    detailed_placement
+    set eco_nets [dict create]
+    foreach buffer $buffers {
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set eco_nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $eco_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    global_connect
+    source $::env(LULO_FLOW_DIR)/eco_route.tcl
+  }
+  utl::info FLW 949 "ECO: [llength $stages] port register branches take a delay stage"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  exit
+}
 
 # SRAM clock branches, on the first round only
 if {$step eq "repair"} {
