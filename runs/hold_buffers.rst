@@ -159,3 +159,5 @@ Fix
 
 The run of 9938c45 (:doc:`route_run6`) ended with 1,508 hold buffers in
 all, 210 of them on scan hops.
+The run of 3b570b4 (:doc:`route_run7`) ended with 1,507, 209 of them on
+scan hops.

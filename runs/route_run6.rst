@@ -1,5 +1,9 @@
-Release run 1.2: hold-buffer recovery
-=====================================
+Run of 9938c45: hold-buffer recovery
+====================================
+
+This run was meant as the release run of 1.2 and did not become it: its TT
+leakage missed the target and the session ended before ``make handoff``.
+The next run, :doc:`route_run7`, was again meant as the release run.
 
 We built the block from a fresh clone of commit 9938c45 into an empty build
 folder, with the Makefile's default of 8 threads, by ``make signoff``. The
@@ -98,7 +102,7 @@ Before and after
 
    * - Figure
      - Release 1.1 (:doc:`route_run5`)
-     - Release 1.2 (this run)
+     - Run of 9938c45 (this run)
    * - Standard cells (``scripts/vt_mix``)
      - 65,331
      - 60,558
@@ -163,7 +167,7 @@ Run to run
 ----------
 
 A second clone of 9938c45 built synthesis to global routing beside the
-release run at the same 8 threads, and ``flow/diag/odb_digest.tcl`` compared
+run at the same 8 threads, and ``flow/diag/odb_digest.tcl`` compared
 each stage's database. Synthesis (apart from the source paths in the
 netlist's attributes), floorplan and every placement step are identical. The
 first difference is in the tree stage: two cells of 62,368 end on another Vt
@@ -180,7 +184,7 @@ the two values recur across runs. Invalidating every delay before each
 measurement did not remove it. The timer itself therefore returns one of two
 delays for that state on 8 threads, and we record it as the tool's. From
 there the rounds drift apart by a few cells (1,836 against 1,835 candidates
-in the third round of the release run and its twin).
+in the third round of this run and its twin).
 
 What failed or went unchecked
 -----------------------------

@@ -243,3 +243,48 @@ Area is standard cells without taps plus macros, in um2.
      - 0 after the seventh iteration; 0 at sign-off
      - 8,176.9 cells (sign-off)
      - :doc:`route_run5`
+   * - Hold buffers by class on the release build of 34f3509, FF, sign-off extraction
+     - diagnosis (``flow/diag/hold_classes.tcl``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`hold_buffers`
+   * - Run of 9938c45: scan stitched within clock groups, hold margin 8 ps, fresh clone, 8 threads
+     - GDS, sign-off run with ``--record``, own checks; no hand-off
+     - +2.04 (sign-off, SS)
+     - 0
+     - +3.03 (FF, sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration; 0 at sign-off
+     - 7,831.7 cells (sign-off)
+     - :doc:`route_run6`
+   * - ECO trial on a copy of the build of 9938c45: leakage recovery margin 1.5 ps, three rounds (1cd3a47)
+     - ECO stage, extracted
+     - +0.3 (extracted, flow constraints)
+     - 0
+     - +3.0 (extracted, flow constraints)
+     -
+     -
+     -
+     - :doc:`route_run7`
+   * - ECO trial on a copy of the build of 9938c45: port register branches, first version (stage delay taken from each branch's last stage), with the leakage recovery of d43ec8b
+     - ECO stage, extracted
+     - +1.6 (extracted, flow constraints)
+     - 0
+     - +3.0 (extracted, flow constraints)
+     -
+     - 0 (router, 2 nets)
+     -
+     - :doc:`route_run7`
+   * - Run of 3b570b4 meant as release 1.2: route at d43ec8b, ECO, final, sign-off and hand-off at 3b570b4
+     - GDS, sign-off run (FAIL: one corner-spacing violation on M3 from the ECO router), own checks, hand-off
+     - +1.62 (sign-off, SS)
+     - 0
+     - +2.98 (FF, sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration; 1 at sign-off
+     - 7,832.6 cells (sign-off)
+     - :doc:`route_run7`

@@ -12,16 +12,24 @@ south west.
 
 ![Routed layout, release run](runs/route_run5.png)
 
-**Release 1.1 is commit 6925c4a; its figures are below.** A run of commit
-9938c45 with scan chains stitched within clock groups and an 8 ps hold
-margin (`runs/route_run6.rst`, `runs/hold_buffers.rst`) gave SIGNOFF PASS
-with `--record` (28 checks) and every own check, with 1,508 hold buffers
-(6,339 in release 1.1), 7,831.7 um2 of cells, 79.63 mW, setup +2.04 ps and
-hold +3.03 ps at FF. It is not a release: its TT leakage of 35.72 uW misses
-the 34.38 uW of release 1.1, `make handoff` was not run on it, and
-`runs/signoff.csv` now holds its figures.
+**Release 1.1 is commit 6925c4a; its figures are below.** Release 1.2 is
+not made. Its run (`runs/route_run7.rst`: `make route` at d43ec8b in a
+fresh clone with an empty build folder at 8 threads, then the ECO and final
+stages, `make signoff` and, on a copy of the build, `make handoff` at
+3b570b4) gave `SIGNOFF FAIL`: 28 checks pass, the record included, and
+`routing` fails on one corner-spacing violation on M3 between a net that
+the ECO stage's router routed for a port register branch and a net that it
+held. Every own check and `HANDOFF CHECKS PASS` (views with the block's
+OCV, within 0.35 ps) passed. Against release 1.1 that run has 1,507 hold
+buffers instead of 6,339, 60,561 standard cells instead of 65,331,
+7,832.6 um2 of cells instead of 8,176.9, 79.62 mW instead of 79.79, setup
++1.62 ps and hold +2.98 ps at FF, port registers within -19.6 to +11.4 ps
+of the register mean at SS, and 35.26 uW of TT leakage, which misses the
+34.38 uW of release 1.1. The table in `runs/route_run7.rst` compares the
+two in full. The earlier run of 9938c45 (`runs/route_run6.rst`) set the
+record in `runs/signoff.csv`.
 
- The release run built the block from a
+The release run of 1.1 built the block from a
 fresh clone into an empty build folder on a machine with no earlier build:
 commit 54b8671 through detailed routing, then commit 34f3509 for the ECO and
 final stages, the sign-off command, the own checks and `make handoff` (no
@@ -110,8 +118,9 @@ empty build folder.
 stage reruns only when the content of its inputs changes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco` (timing repair and Vt-only leakage recovery on the
-extracted, routed block, then fill), `make final`, `make handoff` (GDS,
+`make route`, `make eco` (on the extracted, routed block: port register
+and SRAM clock branches, timing repair, Vt-only leakage recovery and hold
+buffers, then fill), `make final`, `make handoff` (GDS,
 abstract LEF, netlists, SPEF, SDC of both modes, a late and an early
 Liberty view per corner, the block's port timing and the Vt report in
 `build/handoff`, then the checks of the LEF and the models, described in
@@ -121,6 +130,24 @@ command and the project's own checks.
 
 ## Known weaknesses
 
+- Sign-off of the run of 3b570b4 fails on one corner-spacing violation
+  (M3) left by the ECO router, which holds every net but its own as a
+  special net and so does not check that rule against them. The fix, to
+  route the held nets near the ECO nets together with them, is not made
+  yet (`runs/route_run7.rst`).
+- TT leakage of the standard cells is 35.26 uW on the run of 3b570b4, over
+  the 34.38 uW of release 1.1, so that target of release 1.2 is missed
+  after two attempts: a recovery margin of 1.5 ps over three rounds instead
+  of 3 ps over one (34.20 uW on a copy of the build of 9938c45, unsigned,
+  and 35.26 uW on the run of 3b570b4), and the port register branches, which lifted the
+  ECO stage's start to +24.4 ps of setup without changing the outcome. In
+  both, the first round undid about 9,500 of 13,800 swaps
+  (`runs/route_run7.rst`). A third attempt would change how the recovery
+  undoes swaps, which also runs in the tree stage and so needs a full run.
+- Hold at FF is +2.98 ps, since the repair before routing works to
+  8 ps and the ECO to 1 ps. Flat timing at a top has read hold inside a
+  block 4 to 6 ps worse than the block alone, so a top should time the
+  block flat or keep that margin itself (`doc/integration.rst`).
 - `STATUS` reads neither `BUSY` nor `DONE` for one `pclk` cycle at the end
   of every frame, because `BUSY` falls one cycle before `DONE` is set. The
   bench checks that cycle exactly (`+test=busy`), and `doc/interface.rst`
@@ -129,45 +156,48 @@ command and the project's own checks.
   on their way out, which makes them among the worst paths. A copy of the
   reset synchronizer's last stage at each port would shorten them.
 - The tree builder balances the gated branches coarsely: register skew is
-  68.1 ps at SS once extracted. With the hold margin of 20 ps this costs
-  6,103 hold buffers after the tree (3,147 at 10 ps on the run of 2970765).
-- The SRAM clock branches are tuned on placement parasitics and moved by up
-  to 33 ps by routing. The ECO stage brings them back by Vt swaps on their
-  own buffers (`runs/closure_sram_clock.rst`). On the release run l1_hi
-  arrived 72.0 ps early and its branch had no slower Vt left, so it stayed
-  at 56.7 ps, inside the 20 to 60 ps window but near its edge.
-- The routing ECO (`runs/eco_routing.rst`) buffers hold misses on the
-  routed block and routes only their nets, with every other net held as a
-  special net and `flow/check_wires.tcl` comparing each untouched net's
-  wires. It has buffered and routed hold misses only on the routed block of
-  2970765 (3 buffers). On the release run the stage ran end to end and
-  needed no buffer.
-- Detailed routing takes 90 to 100 minutes on 10 threads and 24 GB; it was
-  killed once by the out-of-memory killer with other sessions beside it.
+  64.4 ps at SS once extracted. Stitching scan within clock groups and
+  the 8 ps margin took the hold buffers from 6,339 to 1,507; the tree itself
+  is unchanged.
+- Clock branches are tuned on placement parasitics and moved by routing.
+  The ECO stage brings SRAM branches back by Vt swaps on their own buffers,
+  and stream port register branches by faster Vt or one delay stage next to
+  the branch buffer, whose delay is taken as 32 ps from a single
+  measurement on the build of 9938c45. On the run of 3b570b4 `l1_hi` and
+  `l2_lo` stay 55.7 and 58.3 ps early, inside the 20 to 60 ps window, with
+  no slower Vt left, and a branch that is late with no faster Vt left would
+  stay where it is.
+- The routing ECO (`runs/eco_routing.rst`) routes only the nets that it
+  changed, with every other net held as a special net and
+  `flow/check_wires.tcl` comparing each untouched net's wires. On the
+  run of 3b570b4 it routed the 4 nets of two port branch stages; it has
+  buffered and routed hold misses only on the routed block of 2970765
+  (3 buffers).
+- Detailed routing took 128 minutes on 8 threads and 23 GB on the run of
+  3b570b4, with other work beside it; it was killed once by the out-of-memory
+  killer with other sessions beside it.
+- The run is not bit-identical to an earlier one at the same thread count:
+  the first difference is in the tree stage, where the timer returns one of
+  two delays for the same state (`runs/route_run6.rst`).
 - The two-corner sessions of the flow read the input driving cell 1.2 ps
   slower at FF than sign-off does, on the stream input paths
-  (`runs/closure_fast_arcs.rst`). The leakage recovery after routing reads
-  its own hold figure from the SPEF without a corner, so its table shows
-  +7.4 ps where the ECO stage's per-corner figure is +10.5 ps.
-- The Liberty views of the release run carry no OCV. `make handoff` now
-  measures every arc of the views on the block with its derates, and the
-  top sets its derate on the block's cell to 1.0 (`doc/integration.rst`).
-  In a test run of commit 584cbd1 on a copy of the release build, both
-  pairs came within 0.35 ps of the block's derated figures and the release
-  views failed by up to 60.4 ps (`runs/handoff_models.rst`), but no release
-  run has written views with OCV yet. The views carry no clock uncertainty and
-  were read back only by OpenSTA.
+  (`runs/closure_fast_arcs.rst`). The ECO stage reads the flow SDC before
+  the SPEF, so its first setup figure (+7.4 ps on the run of 3b570b4) differs
+  from the one after the SDC is read again (+10.8 ps).
+- The Liberty views of release 1.1 carry no OCV. `make handoff` at the
+  current commit measures every arc on the block with its derates, and its
+  views passed within 0.35 ps on the run of 3b570b4, which is not signed
+  off. The views carry no clock uncertainty and were read back only by
+  OpenSTA.
 - In the installed OpenSTA a `set_load` on a port whose net has already been
   timed with SPEF parasitics keeps the old load or drops the wire. The
   hand-off reads the SPEF again after each `set_load`
   (`runs/handoff_models.rst`). Any other script that changes a port load
   after timing must do the same.
-- Message numbers FLW-0901, 0902 and 0921 to 0923 are each used by two
-  stage scripts (floorplan and clock branches, grid check and ECO), so a
-  search for one must be limited to one stage's log. Renumbering them would
-  rebuild those stages.
 - `make signoff` and `make handoff` must not be started side by side on one
   build, because both refresh the stage hash files and one of them fails.
+  The run of 3b570b4 ran the hand-off on a copy of the build beside the
+  sign-off.
 - The four-state check treats `res_tuser` as payload of the result stream,
   judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
   check.
