@@ -64,7 +64,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
 	$(call stage_hash,$<,$(ROUTE_INPUTS),$(RESULTS)/5_2_route.odb,Routing)
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.hash FORCE
-	$(call stage_hash,$<,$(ECO_INPUTS),$(RESULTS)/5_route.odb,Routing,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS))
+	$(call stage_hash,$<,$(ECO_INPUTS),$(RESULTS)/5_route.odb,Routing,ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS) ECO_DRC_ROUNDS=$(ECO_DRC_ROUNDS) ECO_LEAKAGE_PASSES=$(ECO_LEAKAGE_PASSES))
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.hash FORCE
 	$(call stage_hash,$<,$(FINAL_INPUTS),$(RESULTS)/6_final.gds,Final report)
@@ -116,35 +116,62 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done | $(SLOW_LIBRARY)
 # again), then repairs what setup
 # the extracted block still misses, recovers leakage by Vt swaps, buffers
 # hold misses and routes their nets alone, fills, and writes 5_route.odb,
-# which the final stage reads. Endpoints with less hold slack than
+# which the final stage reads. An extracted result with setup below zero is
+# repaired by Vt swaps in the same rounds as hold. After each step that routes, the rules are
+# checked around every net that the ECO routed (eco_rule_check), and each
+# net that a violation names, a held neighbour included, is routed again,
+# in up to ECO_DRC_ROUNDS rounds; those nets are listed in
+# 5_eco_rerouted.txt, so that the wire check accepts their new wires.
+# Endpoints with less hold slack than
 # ECO_HOLD_MARGIN (ps) get a buffer. Its 1 ps keeps the extracted block a
 # little above sign-off's zero: the ECO's hold figure and sign-off's agreed
 # within 0.01 ps on release 1.1 (runs/route_run5.rst). What the extracted
 # result still misses is buffered again, in up to ECO_HOLD_ROUNDS rounds in
-# all.
+# all. The leakage recovery runs in up to ECO_LEAKAGE_PASSES passes
+# (flow/eco.tcl says why).
 ECO_HOLD_MARGIN ?= 1
 ECO_HOLD_ROUNDS ?= 3
-export ECO_HOLD_MARGIN
+ECO_DRC_ROUNDS ?= 4
+ECO_LEAKAGE_PASSES ?= 2
+export ECO_HOLD_MARGIN ECO_LEAKAGE_PASSES
+
+# Rule check around the nets that the ECO routed in database $(1), and
+# routing again of the nets that a violation names, until the check is clean
+eco_rule_check = for drc_round in $$(seq 1 $(ECO_DRC_ROUNDS)) done; do \
+	ECO_STEP=drc ECO_DRC_DB=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_3_eco_drc_$(2)_$$drc_round || exit 1; \
+	[ -s $(REPORTS)/5_eco_reroute.txt ] || break; \
+	[ $$drc_round != done ] || { echo "ECO rule check: violations left after $(ECO_DRC_ROUNDS) rounds"; exit 1; }; \
+	ECO_STEP=reroute ECO_DRC_DB=$(1) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_3_eco_reroute_$(2)_$$drc_round || exit 1; \
+	done
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done | $(SLOW_LIBRARY)
 	rm -f $@
 	$(ORFS) do-5_1_grt do-5_2_route
 	touch $@
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done | $(SLOW_LIBRARY)
-	rm -f $@ $(LOGS)/5_3_eco_check_*.log $(LOGS)/5_3_eco_hold_*.log
+	rm -f $@ $(LOGS)/5_3_eco_check_*.log $(LOGS)/5_3_eco_hold_*.log $(LOGS)/5_3_eco_drc_*.log $(LOGS)/5_3_eco_reroute_*.log
+	: > $(REPORTS)/5_eco_routed.txt
+	: > $(REPORTS)/5_eco_rerouted.txt
 	ECO_STEP=extract $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract
 	ECO_STEP=branches $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_branches
+	$(call eco_rule_check,5_2_eco.odb,branches)
 	ECO_STEP=extract ECO_EXTRACT_DB=5_2_eco.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_extract_branches
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$(call eco_rule_check,5_route.odb,repair)
 	CHECK_WIRES_BEFORE=$(RESULTS)/5_2_route.odb CHECK_WIRES_AFTER=$(RESULTS)/5_route.odb \
+		CHECK_WIRES_REROUTED=$(REPORTS)/5_eco_rerouted.txt \
 		openroad -no_init -no_splash -exit flow/check_wires.tcl 2>&1 | tee $(LOGS)/5_3_eco_wires.log
 	grep -q '^PASS' $(LOGS)/5_3_eco_wires.log
 	ECO_STEP=check $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check
 	for round in $(wordlist 2,$(ECO_HOLD_ROUNDS),1 2 3 4 5); do \
-		grep -q FLW-0937 $(LOGS)/5_3_eco_check.log || break; \
+		grep -q 'FLW-093[78]' $(LOGS)/5_3_eco_check.log || break; \
 		mv $(LOGS)/5_3_eco_check.log $(LOGS)/5_3_eco_check_$$((round - 1)).log; \
 		ECO_STEP=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_hold_$$round || exit 1; \
+		$(call eco_rule_check,5_route.odb,hold_$$round) || exit 1; \
 		CHECK_WIRES_BEFORE=$(RESULTS)/5_2_route.odb CHECK_WIRES_AFTER=$(RESULTS)/5_route.odb \
+			CHECK_WIRES_REROUTED=$(REPORTS)/5_eco_rerouted.txt \
 			openroad -no_init -no_splash -exit flow/check_wires.tcl 2>&1 | tee $(LOGS)/5_3_eco_wires.log; \
 		grep -q '^PASS' $(LOGS)/5_3_eco_wires.log || exit 1; \
 		ECO_STEP=check $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_check || exit 1; \

@@ -5,9 +5,12 @@
 # net with two or more pins in the second database (the ECO's result) must
 # have wires. A net counts as changed by the ECO when it is new, when its
 # pins differ, or when one of its cells moved or took a master of another
-# footprint; a Vt swap keeps the footprint. The ECO stage runs it on its
-# own output. Usage:
-#   CHECK_WIRES_BEFORE=A.odb CHECK_WIRES_AFTER=B.odb openroad -exit check_wires.tcl
+# footprint; a Vt swap keeps the footprint. A net that the ECO router
+# routed again as the neighbour of an ECO net, listed one name to a line in
+# the file CHECK_WIRES_REROUTED, may have other wires. The ECO stage runs
+# it on its own output. Usage:
+#   CHECK_WIRES_BEFORE=A.odb CHECK_WIRES_AFTER=B.odb CHECK_WIRES_REROUTED=list \
+#     openroad -exit check_wires.tcl
 
 # Footprint of a master: its name without the Vt suffix
 proc footprint {master} {
@@ -91,11 +94,24 @@ proc net_key {net} {
 }
 
 set before [read_block $::env(CHECK_WIRES_BEFORE)]
+set allowed [dict create]
+if {![info exists ::env(CHECK_WIRES_REROUTED)] || ![file exists $::env(CHECK_WIRES_REROUTED)]} {
+  puts "FAIL: no list of nets routed again (CHECK_WIRES_REROUTED)"
+  exit 1
+}
+set channel [open $::env(CHECK_WIRES_REROUTED)]
+foreach line [split [read $channel] \n] {
+  if {$line ne ""} {
+    dict set allowed $line 1
+  }
+}
+close $channel
 set after [read_block $::env(CHECK_WIRES_AFTER)]
 
 set kept 0
 set rewritten 0
 set changed {}
+set rerouted {}
 set lost {}
 set moved {}
 set unrouted {}
@@ -114,6 +130,8 @@ foreach net [$before getNets] {
   } elseif {[wire_shapes [$net getWire]] eq [wire_shapes [$net_after getWire]]} {
     incr kept
     incr rewritten
+  } elseif {[dict exists $allowed $name]} {
+    lappend rerouted $name
   } else {
     lappend moved $name
   }
@@ -132,7 +150,7 @@ foreach net [$after getNets] {
   }
 }
 
-set routed_before [expr {$kept + [llength $changed] + [llength $lost] + [llength $moved]}]
+set routed_before [expr {$kept + [llength $changed] + [llength $rerouted] + [llength $lost] + [llength $moved]}]
 if {$routed_before == 0} {
   puts "FAIL: no routed net in $::env(CHECK_WIRES_BEFORE)"
   exit 1
@@ -153,4 +171,4 @@ if {[llength $unrouted]} {
 if {$faults} {
   exit 1
 }
-puts "PASS: $kept routed nets keep their wires unchanged ($rewritten of them written anew with the same shapes), [llength $changed] nets changed by the ECO are routed: [join [lrange [lsort $changed] 0 19] {, }]"
+puts "PASS: $kept routed nets keep their wires unchanged ($rewritten of them written anew with the same shapes), [llength $changed] nets changed by the ECO are routed: [join [lrange [lsort $changed] 0 19] {, }]; [llength $rerouted] of [dict size $allowed] listed neighbours have new wires[expr {[llength $rerouted] ? ": [join [lsort $rerouted] {, }]" : ""}]"

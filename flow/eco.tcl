@@ -10,9 +10,12 @@
 # recovers leakage by Vt swaps, buffers the hold misses and routes only the
 # nets that the buffers changed, places fill and writes the flow's
 # 5_route.odb. With ECO_STEP=check a last session extracts that result,
-# reports its timing and warns (FLW-0937) of hold misses left. A rerouted
-# net can come out faster than it was, so ECO_STEP=hold then buffers those
-# again on 5_route.odb and its extraction. extract_parasitics drops the
+# reports its timing and warns of hold misses (FLW-0937) and of setup below
+# zero (FLW-0938). A rerouted net can come out faster than it was, so
+# ECO_STEP=hold then buffers those hold misses again, and repairs setup by
+# Vt swaps, on 5_route.odb and its extraction. ECO_STEP=drc checks the rules
+# around the nets that the ECO routed, and ECO_STEP=reroute routes again
+# those that a violation names. extract_parasitics drops the
 # router's patch wires from the database in memory, so the session that
 # writes the database never extracts.
 
@@ -28,6 +31,80 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  exit
+}
+
+# Rule check around the nets that the ECO routed, and routing again of the
+# nets that a violation names (flow/eco_route.tcl says why). Both read
+# ECO_DRC_DB; the second writes it back.
+proc read_names {path} {
+  if {![file exists $path]} {
+    utl::error FLW 959 "ECO: no list $path"
+  }
+  set channel [open $path]
+  set names {}
+  foreach line [split [read $channel] \n] {
+    if {$line ne ""} {
+      lappend names $line
+    }
+  }
+  close $channel
+  return [lsort -unique $names]
+}
+
+if {$step in {drc reroute}} {
+  load_design $::env(ECO_DRC_DB) 5_1_grt.sdc
+  set block [ord::get_db_block]
+  set eco_route_procs_only 1
+  source $::env(LULO_FLOW_DIR)/eco_route.tcl
+  set again $::env(REPORTS_DIR)/5_eco_reroute.txt
+  if {$step eq "drc"} {
+    set names [read_names $::env(REPORTS_DIR)/5_eco_routed.txt]
+    foreach name $names {
+      if {[$block findNet $name] eq "NULL"} {
+        utl::error FLW 959 "ECO: routed net $name not found in $::env(ECO_DRC_DB)"
+      }
+    }
+    set found [eco_check_near $block $names drc]
+    set next [dict create]
+    foreach item $found {
+      lassign $item type layer place nets
+      utl::info FLW 957 "ECO rule check: $type on $layer at $place between [join $nets {, }]"
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          utl::error FLW 959 "ECO: net $name of a violation not found"
+        }
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+          dict set next $name 1
+        }
+      }
+    }
+    set channel [open $again w]
+    foreach name [dict keys $next] {
+      puts $channel $name
+    }
+    close $channel
+    utl::info FLW 958 "ECO rule check around [llength $names] nets routed by the ECO in $::env(ECO_DRC_DB): [llength $found] violations, [dict size $next] nets to route again"
+    if {[llength $found] && ![dict size $next]} {
+      utl::error FLW 963 "ECO rule check: [llength $found] violations name no net that can be routed again"
+    }
+    exit
+  }
+  set nets [dict create]
+  foreach name [read_names $again] {
+    dict set nets $name [$block findNet $name]
+  }
+  if {![dict size $nets]} {
+    utl::error FLW 959 "ECO: no net to route again in $again"
+  }
+  eco_route_checked $block $nets
+  set channel [open $::env(REPORTS_DIR)/5_eco_rerouted.txt a]
+  foreach name [dict keys $nets] {
+    puts $channel $name
+  }
+  close $channel
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_DRC_DB)
   exit
 }
 
@@ -70,7 +147,11 @@ if {$step eq "check"} {
     }
     close $channel
   }
+  report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 5 -format end
+  if {[sta::worst_slack_cmd max] < 0} {
+    utl::warn FLW 938 [format "ECO result: setup WNS %.2f ps, below zero" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  }
   set misses [llength [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $eco_hold_margin]]
   if {$misses} {
     utl::warn FLW 937 "ECO result: $misses endpoints below the hold margin of $eco_hold_margin ps"
@@ -172,106 +253,106 @@ if {$step eq "repair"} {
   lassign [summary "after the SRAM clock branches"] setup hold
 }
 
+# Setup: Vt swaps only, which keep every footprint and pin shape, so the
+# routing stands as it is. The swaps are made here cell by cell along the
+# failing paths. repair_timing restricted to Vt swaps stopped on signal 11
+# outside the incremental global router, and inside it the router removed
+# the wires of seven nets that the repair had not changed (runs/route_run2.rst).
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+proc hold_tns {} {
+  return [sta::total_negative_slack_cmd min]
+}
+
+proc vt_setup_repair {margin_ps rounds} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    reread
+    # Hold is taken before the paths are found: a later hold search
+    # invalidates the path objects (signal 11).
+    set hold_before [hold_tns]
+    set ends [find_timing_paths -path_delay max -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $margin_ps]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # The cells are gathered first: a swap invalidates the path objects.
+    set candidates {}
+    foreach end $ends {
+      # The pins run back from the endpoint through the data path to the
+      # launching register and on into its clock path, which stays as built.
+      foreach pin [[$end path] pins] {
+        # Ports have no instance here (sta_to_db_pin on a port crashed).
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set mterm [lindex [split [get_property $pin full_name] /] end]
+        set iterm [$inst findITerm $mterm]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          break
+        }
+        # Hold buffers stay as they are.
+        if {![string match hold* [lindex [split [$inst getName] /] end]]} {
+          dict set candidates $inst 1
+        }
+      }
+    }
+    set changed {}
+    foreach inst [dict keys $candidates] {
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set target [faster_master [$master getName]]
+      if {$target eq ""} {
+        continue
+      }
+      set new [$db findMaster $target]
+      if {$new eq "NULL"} {
+        continue
+      }
+      dict set changed $inst $master
+      $inst swapMaster $new
+    }
+    if {[dict size $changed] == 0} {
+      break
+    }
+    reread
+    # A faster cell can take hold below where it stood; the round is then
+    # taken back and the repair ends.
+    set hold_after [hold_tns]
+    if {$hold_after < $hold_before - 1e-13} {
+      dict for {inst master} $changed {
+        $inst swapMaster $master
+      }
+      reread
+      utl::info FLW 925 [format "ECO setup round %d taken back: hold TNS would fall from %.1f to %.1f ps" \
+        $round [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
+      break
+    }
+    incr swaps [dict size $changed]
+    summary "setup round $round, [dict size $changed] Vt swaps"
+  }
+  return $swaps
+}
+
 # Setup and leakage, on the first round only
 if {$step eq "repair"} {
   set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 2.0}]
-
-  # Setup: Vt swaps only, which keep every footprint and pin shape, so the
-  # routing stands as it is. The swaps are made here cell by cell along the
-  # failing paths. repair_timing restricted to Vt swaps stopped on signal 11
-  # outside the incremental global router, and inside it the router removed
-  # the wires of seven nets that the repair had not changed (runs/route_run2.rst).
-  proc faster_master {name} {
-    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
-      if {[string match *$from $name]} {
-        return [string range $name 0 end-[string length $from]]$to
-      }
-    }
-    return ""
-  }
-
-  proc hold_tns {} {
-    return [sta::total_negative_slack_cmd min]
-  }
-
-  proc vt_setup_repair {margin_ps rounds} {
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set swaps 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-      reread
-      # Hold is taken before the paths are found: a later hold search
-      # invalidates the path objects (signal 11).
-      set hold_before [hold_tns]
-      set ends [find_timing_paths -path_delay max -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max $margin_ps]
-      if {[llength $ends] == 0} {
-        break
-      }
-      # The cells are gathered first: a swap invalidates the path objects.
-      set candidates {}
-      foreach end $ends {
-        # The pins run back from the endpoint through the data path to the
-        # launching register and on into its clock path, which stays as built.
-        foreach pin [[$end path] pins] {
-          # Ports have no instance here (sta_to_db_pin on a port crashed).
-          set inst [sta::sta_to_db_inst [$pin instance]]
-          if {$inst eq "NULL"} {
-            continue
-          }
-          set mterm [lindex [split [get_property $pin full_name] /] end]
-          set iterm [$inst findITerm $mterm]
-          if {$iterm eq "NULL"} {
-            continue
-          }
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            break
-          }
-          # Hold buffers stay as they are.
-          if {![string match hold* [lindex [split [$inst getName] /] end]]} {
-            dict set candidates $inst 1
-          }
-        }
-      }
-      set changed {}
-      foreach inst [dict keys $candidates] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} {
-          continue
-        }
-        set target [faster_master [$master getName]]
-        if {$target eq ""} {
-          continue
-        }
-        set new [$db findMaster $target]
-        if {$new eq "NULL"} {
-          continue
-        }
-        dict set changed $inst $master
-        $inst swapMaster $new
-      }
-      if {[dict size $changed] == 0} {
-        break
-      }
-      reread
-      # A faster cell can take hold below where it stood; the round is then
-      # taken back and the repair ends.
-      set hold_after [hold_tns]
-      if {$hold_after < $hold_before - 1e-13} {
-        dict for {inst master} $changed {
-          $inst swapMaster $master
-        }
-        reread
-        utl::info FLW 925 [format "ECO setup round %d taken back: hold TNS would fall from %.1f to %.1f ps" \
-          $round [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
-        break
-      }
-      incr swaps [dict size $changed]
-      summary "setup round $round, [dict size $changed] Vt swaps"
-    }
-    return $swaps
-  }
 
   if {$setup < 1e-12 * $setup_margin} {
     set swaps [vt_setup_repair $setup_margin 6]
@@ -280,15 +361,55 @@ if {$step eq "repair"} {
   }
 
   # Leakage recovery on the routed block: Vt only
+  # In its first round nearly every cell has slack far above any one move's
+  # cost, so the conflict search sees few pairs (249 edges for 13,871
+  # candidates on the run of 3b570b4). Long paths then take many swaps at
+  # once, fail, and the undo takes back about two thirds of the round
+  # (9,474 of 13,824), most of them on cells that broke nothing. An undone
+  # move is not tried again in that pass, so rounds 2 and 3 had only 1,208
+  # and 70 candidates. A new pass clears those rejections and meets slacks
+  # that are now near the margin, where the conflict search does see the
+  # shared paths. On a copy of that build the second pass took leakage from
+  # 35.26 to 27.74 uW in its first round (9,058 candidates, 18,656 conflict
+  # edges) and setup from 1.6 to 1.0 ps; its second round saved 0.61 uW
+  # more and took setup to 0.3 ps, below the margin, where the undo's ten
+  # steps had left failures. So a later pass runs one round. Passes go on
+  # while one saves more than 0.1 uW, two at most by default.
   set ::env(VT_RECOVERY_SPEF) $spef
   set ::env(VT_RECOVERY_DOWNSIZE) 0
   set ::env(VT_RECOVERY_SETUP_MARGIN) 1.5
-  set ::env(VT_RECOVERY_ROUNDS) 3
   set ::env(VT_RECOVERY_OUTPUT) none
   set ::env(VT_RECOVERY_STRICT) 0
-  source $::env(LULO_FLOW_DIR)/vt_recover.tcl
+  set leakage_passes [expr {[info exists ::env(ECO_LEAKAGE_PASSES)] ? $::env(ECO_LEAKAGE_PASSES) : 2}]
+  for {set leakage_pass 1} {$leakage_pass <= $leakage_passes} {incr leakage_pass} {
+    set ::env(VT_RECOVERY_ROUNDS) [expr {$leakage_pass == 1 ? 3 : 1}]
+    source $::env(LULO_FLOW_DIR)/vt_recover.tcl
+    reread
+    set saved [expr {1e-6 * ([dict get $start_census leakage] - [dict get $end_census leakage])}]
+    summary [format "after leakage recovery pass %d (%.2f uW saved)" $leakage_pass $saved]
+    if {$saved < 0.1} {
+      break
+    }
+  }
+  # The undo's ten steps can leave a path below the margin; below zero the
+  # setup repair above takes it back.
+  lassign [summary "after leakage recovery"] setup hold
+  if {$setup < 0} {
+    set swaps [vt_setup_repair 0.5 6]
+    reread
+    summary "after $swaps Vt swaps for setup after leakage recovery"
+  }
+}
+
+# Setup that the extracted result misses, on ECO_STEP=hold. On a copy of the
+# build of 3b570b4 the repair step read +1.7 ps of setup after leakage
+# recovery and the extraction of its result, in a session of its own, -0.6
+# ps, on a path from the port res_tready. So ECO_STEP=check warns of a
+# setup miss too (FLW-0938), and this step repairs it on that extraction.
+if {$step eq "hold" && $setup < 0} {
+  set swaps [vt_setup_repair 1.0 6]
   reread
-  summary "after leakage recovery"
+  lassign [summary "after $swaps Vt swaps for setup on the extracted result"] setup hold
 }
 
 # Hold: one delay buffer in front of each endpoint that misses by more than

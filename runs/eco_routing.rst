@@ -370,3 +370,113 @@ LEF rules, which cover the whole block, have. ``drt::check_drc`` ran in boxes
 round the ECO nets only. LVS, equivalence, gate-level simulation and the
 other sign-off groups were not run on this result, and the margin-2 run was
 not taken to the final stage.
+
+Rule check around the ECO nets
+------------------------------
+
+The run of 3b570b4 (``runs/route_run7.rst``) failed sign-off's routing
+check on one corner-spacing violation on M3, between
+``clkbranch_port_27_eco_delay_net6541``, routed by the ECO for a port
+branch delay stage, and ``compute/buffers/net5248``, which the ECO router
+held. The router had counted 5 violations after its first iteration and 0
+after its second.
+
+What was tried, on the ECO result of that run (``5_route.odb``), in
+sessions of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+   * - ``drt::check_drc`` in a 13 x 13 um box round the violation
+     - 1 marker, Corner Spacing on M3 between the two nets, (91.314,
+       131.896) to (91.332, 131.899) um
+   * - The same after every other net is held as the ECO router holds it
+       (special wires)
+     - the same marker: the checker sees the rule against held nets, so the
+       router's count of 0 is what missed it
+   * - The rule check, then ``detailed_route`` on the two nets, in one
+       session
+     - the router took up every checked net as its own and worked on the
+       whole block: 212,292 violations after 13 minutes, 23 GB, stopped
+   * - ``detailed_route`` on the two nets alone, in a new session, the other
+       61,202 nets held
+     - 0 violations; a rule check in a further session round both nets found
+       none
+
+So the rule check runs in a session of its own after each ECO step that
+routes, and the nets that a violation names are routed again in another,
+the held neighbour from its guides (``ECO_STEP=drc`` and
+``ECO_STEP=reroute`` of ``flow/eco.tcl``, looped by ``eco_rule_check`` in the
+Makefile, up to ``ECO_DRC_ROUNDS`` = 4 rounds). The check covers the box of
+each routed net's guides and pins with 1 um round it, and takes only
+violations that name a net routed by the ECO, since a box edge can cut
+other nets' shapes. A net routed again is listed in
+``5_eco_rerouted.txt``, and ``flow/check_wires.tcl`` accepts new wires only
+on a listed net that kept its pins.
+
+On a copy of the build of the run of 3b570b4, with the result of that run
+and its four ECO nets listed (``make`` with the Makefile's ``eco_rule_check``
+on ``5_route.odb``, 4 threads, 6 minutes)::
+
+   [INFO FLW-0957] ECO rule check: Corner Spacing on M3 at (91.3140, 131.8960) - (91.3320, 131.8990) between compute/buffers/net5248, clkbranch_port_27_eco_delay_net6541
+   [INFO FLW-0958] ECO rule check around 4 nets routed by the ECO in 5_route.odb: 1 violations, 2 nets to route again
+   [INFO FLW-0923] ECO: 2 nets to route, 61202 routed nets held
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 2 nets unrouted, 0 antenna violations, 124 s
+   [INFO FLW-0958] ECO rule check around 5 nets routed by the ECO in 5_route.odb: 0 violations, 0 nets to route again
+
+The wire check on that result, against the detailed route, with the list,
+with an empty list and with none::
+
+   PASS: 61199 routed nets keep their wires unchanged (0 of them written anew with the same shapes), 4 nets changed by the ECO are routed: clkbranch_port_23_delay1_net, clkbranch_port_23_eco_delay_net6540, clkbranch_port_27_delay0_net, clkbranch_port_27_eco_delay_net6541; 1 of 2 listed neighbours have new wires: compute/buffers/net5248
+   FAIL: 1 nets that the ECO did not change have other wires: compute/buffers/net5248
+   FAIL: no list of nets routed again (CHECK_WIRES_REROUTED)
+
+The whole ECO stage at 4 threads on a further copy of that build, from
+its detailed route, met the same violation after the port branch step and
+cleared it in one round (98 s of routing)::
+
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 4 nets unrouted, 0 antenna violations, 239 s
+   [INFO FLW-0957] ECO rule check: Corner Spacing on M3 at (91.3140, 131.8960) - (91.3320, 131.8990) between compute/buffers/net5248, clkbranch_port_27_eco_delay_net6541
+   [INFO FLW-0958] ECO rule check around 4 nets routed by the ECO in 5_2_eco.odb: 1 violations, 2 nets to route again
+   [INFO FLW-0924] ECO routing: 0 violations, 0 of 2 nets unrouted, 0 antenna violations, 98 s
+   [INFO FLW-0958] ECO rule check around 5 nets routed by the ECO in 5_2_eco.odb: 0 violations, 0 nets to route again
+
+On that whole-stage trial the repair step read +1.7 ps of setup after its
+leakage recovery, and the extraction of its result, in a session of its
+own, read -0.6 ps (-0.38 ps in the final stage's report), on the path from
+the input port ``res_tready`` through ``input209`` and the result port's
+ready logic to ``compute/result_port/out_entry[51]``. The total capacitance
+of every net was the same in the two SPEF files, so the difference lies in
+the repair session's timing state after its many swaps and SPEF reads, not
+in the wires; it was not traced further. The run of 3b570b4 had agreed
+(+1.6 and +1.6 ps), so the miss is not bound to the rerouted neighbour.
+
+``ECO_STEP=check`` now also warns when setup is below zero (FLW-0938), and
+the Makefile's hold rounds then run ``ECO_STEP=hold``, which repairs setup
+by Vt swaps on the failing paths (as the repair step does before its
+leakage recovery, to a 1 ps margin) on the extraction of the result,
+before it buffers hold misses. ``ECO_STEP=check`` on the result of that
+trial, as the stage left it, gave the warning::
+
+   [INFO FLW-0920] ECO result, extracted: setup WNS -0.6 ps, TNS -0.6 ps, hold WNS 3.0 ps
+   [WARNING FLW-0938] ECO result: setup WNS -0.55 ps, below zero
+
+and ``ECO_STEP=hold`` on it, then the rule check, the wire check and
+``ECO_STEP=check`` again::
+
+   [INFO FLW-0920] ECO before: setup WNS -0.6 ps, TNS -0.6 ps, hold WNS 3.0 ps
+   [INFO FLW-0920] ECO setup round 1, 9 Vt swaps: setup WNS 1.7 ps, TNS 0.0 ps, hold WNS 3.0 ps
+   [INFO FLW-0921] ECO: 0 endpoints below the hold margin of 1 ps get a buffer
+   [INFO FLW-0958] ECO rule check around 5 nets routed by the ECO in 5_route.odb: 0 violations, 0 nets to route again
+   PASS: 61199 routed nets keep their wires unchanged (0 of them written anew with the same shapes), 4 nets changed by the ECO are routed: ...; 1 of 2 listed neighbours have new wires: compute/buffers/net5248
+   [INFO FLW-0920] ECO result, extracted: setup WNS 1.7 ps, TNS 0.0 ps, hold WNS 3.0 ps
+
+``make final`` on that result, then ``signoff run signoff/lulo_sce.toml -j 2
+--only routing,slack`` into a folder of its own (the other groups were not
+run on it)::
+
+   PASS  slack        36 of 36 items passed, 1033 s
+   PASS  routing      6 of 6 items passed, 1398 s
+   figures: wire_length_um=3.0041e+05 period_ns=0.943 setup_slack_ns=0.001651 hold_slack_ns=0.002983
