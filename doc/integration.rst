@@ -8,17 +8,22 @@ its south edge. ``clk`` runs at 1.06 GHz and ``pclk`` at 100 MHz. The ports,
 registers and their behaviour are in :doc:`interface`, and the floorplan,
 grid, clocking and timing plan in :doc:`spec`.
 
-Every figure of the block below comes from the release run of commit
-34f3509 (``runs/route_run5.rst``), and each table of figures names that run
-in its title. The run was made in a fresh clone: ``make route`` at commit
-54b8671, then, after a fast-forward to 34f3509 that changed no input of the
-flow's stages, ``make final``. The timing, power and IR figures are those of
-``signoff run signoff/lulo_sce.toml --record`` on that build, and the clock,
-area, M7 and Vt figures come from ``make own-checks``. The timing models are
-the exception. The views now carry the block's OCV, which those of the
-release run did not, and their figures come from a test run of ``make
-handoff`` at commit 584cbd1 on a copy of the release build. The release
-run's own figures for them are still to be taken.
+Release 1.2 is commit bf302ad (``runs/route_run8.rst``). It has the die,
+pins, ports, supply grid, M7 bands and RTL of release 1.1, with fewer hold
+buffers, a second leakage recovery pass and scan chains stitched within
+clock groups. The timing models and their comparison with the block below
+come from the release run of 1.2 (``make handoff`` on a copy of its build).
+The other tables of figures still name the release run of 1.1, commit
+34f3509 (``runs/route_run5.rst``), in their titles and were not taken again
+from the run of 1.2; the geometry (pins, bands, straps) is the same, while
+power, IR drop, clock arrival, scan chain order and port timing differ.
+The figures of release 1.2 for those are in ``runs/route_run8.rst`` and in
+``runs/signoff.csv``. Release 1.1's run was made in a fresh clone:
+``make route`` at commit 54b8671, then, after a fast-forward to 34f3509
+that changed no input of the flow's stages, ``make final``; its timing,
+power and IR figures are those of ``signoff run signoff/lulo_sce.toml
+--record`` on that build, and its clock, area, M7 and Vt figures come from
+``make own-checks``.
 
 Hand-off views
 --------------
@@ -177,82 +182,82 @@ derated figure within 2 ps. It covers every clocked port on ``clk`` and
 block's figures to their nominal ones, so that views written from
 constraints that have lost their derates fail.
 
-In the test run of commit 584cbd1 both pairs passed. Each corner has 1,592 figures on both
-sides (288 clock-to-output figures of each kind, 506 setup, 502 hold and 4
-clock insertion figures of each kind), and none differs from the block's own
-by more than 0.35 ps. The release run wrote its views before they carried
-OCV. Against the block's derated figures those views fail by up to 60.4 ps
-at SS (``runs/handoff_models.rst``), so the release run must be repeated
-for views with OCV, and its column below is still open.
+In the test run of commit 584cbd1, and again in the release run of 1.2,
+both pairs passed. Each corner has 1,592 figures on both sides (288
+clock-to-output figures of each kind, 506 setup, 502 hold and 4 clock
+insertion figures of each kind), and none differs from the block's own by
+more than 0.35 ps. The views of release 1.1 carried no OCV and fail by up to
+60.4 ps at SS against the block's derated figures
+(``runs/handoff_models.rst``).
 
-.. list-table:: Timing models against the block with its OCV, test run of ``make handoff`` at commit 584cbd1 on a copy of the release build of commit 34f3509 (``runs/handoff_models.rst``, 10 fF load, no clock uncertainty)
+.. list-table:: Timing models against the block with its OCV, test run of ``make handoff`` at commit 584cbd1 on a copy of the release build of commit 34f3509 (``runs/handoff_models.rst``) and release run of 1.2 (``runs/route_run8.rst``), 10 fF load, no clock uncertainty
    :header-rows: 1
 
    * - Corner
      - Figure
      - Worst view - block, test run
      - OCV over nominal, up to, test run
-     - Worst view - block, release run
+     - Worst view - block, release run of 1.2
    * - SS
      - Latest clock-to-output
      - +0.35 ps (``luma_tready`` fall)
      - 48.03 ps (``prdata[22]`` fall)
-     - to be taken from the release run
+     - +0.35 ps (``luma_tready`` fall)
    * - SS
      - Earliest clock-to-output
      - +0.23 ps (``pready`` fall)
      - 33.40 ps (``desc_valid`` rise)
-     - to be taken from the release run
+     - +0.22 ps (``luma_tready`` rise)
    * - SS
      - Input setup
      - 0.00 ps (``luma_tdata[88]`` fall)
      - 60.38 ps (``paddr[5]`` rise)
-     - to be taken from the release run
+     - -0.00 ps (``pwdata[18]`` rise)
    * - SS
      - Input hold
      - 0.00 ps (``luma_tdata[13]`` fall)
      - 27.76 ps (``scan_in[4]`` fall)
-     - to be taken from the release run
+     - +0.00 ps (``luma_tdata[62]`` fall)
    * - SS
      - Clock insertion, latest
      - 0.00 ps (``clk`` fall)
      - 21.37 ps (``clk`` fall)
-     - to be taken from the release run
+     - -0.00 ps (``pclk`` fall)
    * - SS
      - Clock insertion, earliest
      - 0.00 ps (``clk`` rise)
      - 14.72 ps (``clk`` fall)
-     - to be taken from the release run
+     - +0.00 ps (``clk`` fall)
    * - FF
      - Latest clock-to-output
      - +0.14 ps (``desc_data[20]`` fall)
      - 25.36 ps (``prdata[22]`` rise)
-     - to be taken from the release run
+     - -0.14 ps (``pslverr`` fall)
    * - FF
      - Earliest clock-to-output
      - -0.13 ps (``desc_data[26]`` fall)
      - 18.30 ps (``desc_valid`` fall)
-     - to be taken from the release run
+     - +0.11 ps (``pslverr`` fall)
    * - FF
      - Input setup
      - 0.00 ps (``luma_tdata[88]`` rise)
      - 29.85 ps (``paddr[5]`` rise)
-     - to be taken from the release run
+     - +0.00 ps (``luma_tdata[126]`` rise)
    * - FF
      - Input hold
      - 0.00 ps (``luma_tdata[37]`` fall)
      - 15.23 ps (``scan_in[4]`` fall)
-     - to be taken from the release run
+     - +0.00 ps (``luma_tdata[29]`` rise)
    * - FF
      - Clock insertion, latest
      - 0.00 ps (``clk`` fall)
      - 12.80 ps (``clk`` fall)
-     - to be taken from the release run
+     - +0.00 ps (``pclk`` rise)
    * - FF
      - Clock insertion, earliest
      - 0.00 ps (``clk`` rise)
      - 7.44 ps (``clk`` fall)
-     - to be taken from the release run
+     - +0.00 ps (``pclk`` fall)
 
 Pins
 ----

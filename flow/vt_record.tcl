@@ -11,13 +11,16 @@ set channel [open $log_file]
 set text [read $channel]
 close $channel
 
-# The last table in the log
-set start [string last "before              after" $text]
-if {$start < 0} {
+# The ECO stage runs the recovery in passes, each with its own table: the
+# step's before is the first table's, its after the last table's.
+set first [string first "before              after" $text]
+set last [string last "before              after" $text]
+if {$first < 0} {
     puts stderr "vt_record: no recovery table in $log_file"
     exit 1
 }
-set table [string range $text $start end]
+set first_table [string range $text $first end]
+set last_table [string range $text $last end]
 set patterns {
     rvt_cells {RVT cells\s+(\d+) \(\s*[0-9.]+%\)\s+(\d+)}
     lvt_cells {LVT cells\s+(\d+) \(\s*[0-9.]+%\)\s+(\d+)}
@@ -29,8 +32,8 @@ set patterns {
 }
 set lines [list "source [file tail $log_file]"]
 dict for {name pattern} $patterns {
-    if {![regexp $pattern $table -> before after]} {
-        puts stderr "vt_record: no $name row in the table of $log_file"
+    if {![regexp $pattern $first_table -> before unused] || ![regexp $pattern $last_table -> unused after]} {
+        puts stderr "vt_record: no $name row in the tables of $log_file"
         exit 1
     }
     lappend lines "before_$name $before" "after_$name $after"

@@ -288,3 +288,30 @@ Area is standard cells without taps plus macros, in um2.
      - 0 after the seventh iteration; 1 at sign-off
      - 7,832.6 cells (sign-off)
      - :doc:`route_run7`
+   * - ECO trial on a copy of the build of 3b570b4: rule check round the ECO nets and routing again with neighbours, whole ECO stage at 4 threads (c52c806), then the setup repair of the hold rounds (1671909) and the final stage
+     - GDS; sign-off routing and slack groups only
+     - +1.65 (sign-off, SS)
+     - 0
+     - +2.98 (FF, sign-off)
+     -
+     - 0 at sign-off (routing group)
+     -
+     - :doc:`eco_routing`
+   * - ECO trial on a copy of the build of 3b570b4: leakage recovery in two passes, the second of one round (b241df1), repair step only
+     - ECO stage, extracted
+     - +1.0 (extracted, flow constraints)
+     - 0
+     - +3.0 (extracted, flow constraints)
+     -
+     -
+     -
+     - :doc:`route_run8`
+   * - Release run 1.2: route at f48b4e4, ECO stage at b379130 (stopped on a violation its router could not clear), ECO and final stages, sign-off and hand-off at bf302ad
+     - GDS, SIGNOFF PASS (29 checks, record within tolerance), hand-off
+     - +1.65 (sign-off, SS)
+     - 0
+     - +4.25 (FF, sign-off)
+     - 0 (global route)
+     - 0 after the eighth iteration; 0 at sign-off
+     - 7,832.5 cells (sign-off)
+     - :doc:`route_run8`

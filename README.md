@@ -6,76 +6,61 @@ out, on 16x16-pixel tiles of the analytics stream, and recomputes only the
 tiles that changed since the last frame (and their neighbours). It is built as
 a flat hard macro of 199.746 x 143.91 um in ASAP7 at 1.06 GHz, with ten SRAM
 macros and an APB register file on its own 100 MHz clock. The picture shows
-the routed block of release 1.1: the input and layer buffers along the north
+the routed block of release 1.2: the input and layer buffers along the north
 edge, the weight memory west of the MAC array and the mask memory in the
 south west.
 
-![Routed layout, release run](runs/route_run5.png)
+![Routed layout, release run 1.2](runs/route_run8.png)
 
-**Release 1.1 is commit 6925c4a; its figures are below.** Release 1.2 is
-not made. Its run (`runs/route_run7.rst`: `make route` at d43ec8b in a
-fresh clone with an empty build folder at 8 threads, then the ECO and final
-stages, `make signoff` and, on a copy of the build, `make handoff` at
-3b570b4) gave `SIGNOFF FAIL`: 28 checks pass, the record included, and
-`routing` fails on one corner-spacing violation on M3 between a net that
-the ECO stage's router routed for a port register branch and a net that it
-held. Every own check and `HANDOFF CHECKS PASS` (views with the block's
-OCV, within 0.35 ps) passed. Against release 1.1 that run has 1,507 hold
-buffers instead of 6,339, 60,561 standard cells instead of 65,331,
-7,832.6 um2 of cells instead of 8,176.9, 79.62 mW instead of 79.79, setup
-+1.62 ps and hold +2.98 ps at FF, port registers within -19.6 to +11.4 ps
-of the register mean at SS, and 35.26 uW of TT leakage, which misses the
-34.38 uW of release 1.1. The table in `runs/route_run7.rst` compares the
-two in full. The earlier run of 9938c45 (`runs/route_run6.rst`) set the
-record in `runs/signoff.csv`.
+**Release 1.2 is commit bf302ad; its figures are below** (`runs/route_run8.rst`).
+It was built from a fresh clone into an empty build folder at the
+Makefile's default of 8 threads: `make route` at commit f48b4e4, then,
+after fast-forwards that changed only inputs of the ECO stage, `make final`,
+`make signoff` and, on a copy of the build, `make handoff` at bf302ad. The
+sign-off command gave `SIGNOFF PASS` for `lulo_sce` (29 checks, the lock
+compared and the record within its tolerance), and the hand-off ended in
+`HANDOFF CHECKS PASS`, its Liberty views carrying the block's OCV within
+0.35 ps. Between bf302ad and the release commit only the run's records,
+the documents, the Vt report and the Vt report's generator
+(`flow/vt_record.tcl`, which the hand-off runs after every stage) changed.
+Against release 1.1 the block has 1,507 hold buffers instead of 6,339 and
+TT leakage of 28.00 uW instead of 34.38; the table in `runs/route_run8.rst`
+compares the two in full. Nothing is open in `signoff/pending`.
 
-The release run of 1.1 built the block from a
-fresh clone into an empty build folder on a machine with no earlier build:
-commit 54b8671 through detailed routing, then commit 34f3509 for the ECO and
-final stages, the sign-off command, the own checks and `make handoff` (no
-input of the earlier stages changed in between). Between 34f3509 and the
-release commit only the run's records, the documents and the Vt report's
-header line changed. The sign-off command gave `SIGNOFF PASS` for
-`lulo_sce`, with `--record` and again with the release bars (`--release`,
-29 checks), every own check passed (scan shift, four-state, floorplan, Vt
-mix, M7 bands, clock report) and the hand-off ended in `HANDOFF CHECKS
-PASS`, the Liberty models included. Every figure in the table below comes
-from that run (`runs/route_run5.rst`). Nothing is open in
-`signoff/pending`. Release 1.0 (commit e4c4ccd, `runs/route_run4.rst`) had
-the same design, but its Liberty models failed the comparison with the
-block. The RTL is frozen at commit 643cd2e.
+Release 1.1 (commit 6925c4a, `runs/route_run5.rst`) stays buildable from
+its commit. Release 1.0 (commit e4c4ccd, `runs/route_run4.rst`) had the same
+design, but its Liberty models failed the comparison with the block. The
+RTL is frozen at commit 643cd2e.
 
 ## Targets and results
 
-All rows: the release run (`runs/route_run5.rst`), sign-off unless another
-check is named. Figures before extraction are estimates, and the SRAMs have
-only typical timing views, so their derated timing is an estimate too.
+All rows: the release run of 1.2 (`runs/route_run8.rst`), sign-off unless
+another check is named. Figures before extraction are estimates, and the
+SRAMs have only typical timing views, so their derated timing is an
+estimate too.
 
 | Target | Specification | Result |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass, none open, lock compared with the locked limits; 29 with the release bars and the record |
-| Setup, core clock, both modes | 943 ps at SS, WNS at least 0 | +3.63 ps (func, SS); +706.3 ps (shift, SS) |
-| Hold at SS, TT and FF, both modes | at least 0 | +10.49 ps (FF), +12.46 ps (TT), +12.17 ps (SS) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, none open, lock compared with the locked limits, record within its tolerance |
+| Setup, core clock, both modes | 943 ps at SS, WNS at least 0 | +1.65 ps (func, SS, `compute/requant/add_scale[8]` to `product_high[36]`); +678.4 ps (shift, SS) |
+| Hold at SS, TT and FF, both modes | at least 0 | +4.25 ps (FF), +12.85 ps (TT), +17.19 ps (SS) |
 | Cycles per changed tile | at most 18,000 | 17,669 (bench `+test=workload`) |
-| First tile latency, 4 x 2 tiles | at most 18,716 | 18,373 (bench `+test=workload`) |
 | Die area | at most 28,746 um2 | 28,745.4 um2 (199.746 x 143.91 um) |
-| Utilization and aspect | 54%, 1.4:1 | 53.34% without tree and repair cells, 57.8% with them; 1.400:1 (`scripts/check_floorplan`) |
-| SLVT share | at most 32% | 1.6% (`scripts/vt_mix`) |
-| RVT share | at least 30% | 83.0% (`scripts/vt_mix`) |
-| TT leakage of the standard cells | as low as timing allows | 34.38 uW, from 298.44 uW before recovery (`runs/release_vt_report.txt`) |
+| Standard cells and their area | reported | 60,567 cells, 7,832.5 um2 (release 1.1: 65,331 and 8,176.9 um2) |
+| Hold buffers | reported | 1,507: 1,484 after the tree, 23 after global routing, 0 in the ECO (release 1.1: 6,339) |
+| SLVT share | at most 32% | 1.0% (`scripts/vt_mix` in the hand-off) |
+| RVT share | at least 30% | 85.7% (`scripts/vt_mix` in the hand-off) |
+| TT leakage of the standard cells | as low as timing allows | 28.00 uW, from 298.45 uW before recovery (`runs/release_vt_report.txt`; release 1.1: 34.38 uW) |
 | Static IR drop | at most 3% per rail | 0.91% VDD, 0.99% VSS |
-| Power on the workload, TT | reported | 79.79 mW, 60.08 mW of it in the SRAMs (their Liberty figures with the 3 mW per macro assumption) |
-| Macro clock offset | 20 to 60 ps before the registers | 38.5 ps on average at SS, each within (`scripts/clock_report`) |
-| Port registers to mean arrival | within 30 ps | -20.7 to +15.3 ps at SS (`scripts/clock_report`); port skew 21.4 ps |
-| Register skew and insertion | reported | 68.1 ps skew, 409.5 ps mean insertion at SS (`scripts/clock_report`) |
-| Clock slew | at most 60 ps | 45.9 ps |
-| Data slew | at most 320 ps | no pin over the limit at any corner |
+| Power on the workload, TT | reported | 79.57 mW, 60.08 mW of it in the SRAMs (their Liberty figures with the 3 mW per macro assumption; release 1.1: 79.79 mW) |
+| Port registers to mean arrival | within 30 ps | port skew 19.0 ps at SS, 20.1 ps at FF (sign-off, limit 47.15 ps); the clock report's figures are in `runs/route_run8.rst` |
+| Clock skew | reported | 60.8 ps (sign-off) |
+| Clock slew | at most 60 ps | 51.6 ps |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS by tracing passes |
-| M7 bands | empty of block shapes | empty in the GDS database and closed to no band in the abstract LEF (`scripts/m7_bands`) |
-| Scan | 8 chains, shift through every chain | pass on the final netlist (`scripts/scan_shift_sim`) |
+| M7 bands | empty of block shapes | empty in the GDS database and closed to no band in the abstract LEF (`scripts/m7_bands` in the hand-off) |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass; 100% lines, 99.6% branches; 30 of 30 mutants and 20 of 20 control mutants caught |
 | Crossings, equivalence, gate-level simulation | pass | pass |
-| Hand-off Liberty models | clock-to-output and port checks within a few ps of the block | pass within 0.25 ps at SS and FF, late and early view per corner (`scripts/liberty_compare`); no OCV in the views |
+| Hand-off Liberty models | within 2 ps of the block with its OCV | pass within 0.35 ps at SS and FF, late and early view per corner (`scripts/liberty_compare`) |
 
 ## Layout of the repository
 
@@ -130,21 +115,14 @@ command and the project's own checks.
 
 ## Known weaknesses
 
-- Sign-off of the run of 3b570b4 fails on one corner-spacing violation
-  (M3) left by the ECO router, which holds every net but its own as a
-  special net and so does not check that rule against them. The fix, to
-  route the held nets near the ECO nets together with them, is not made
-  yet (`runs/route_run7.rst`).
-- TT leakage of the standard cells is 35.26 uW on the run of 3b570b4, over
-  the 34.38 uW of release 1.1, so that target of release 1.2 is missed
-  after two attempts: a recovery margin of 1.5 ps over three rounds instead
-  of 3 ps over one (34.20 uW on a copy of the build of 9938c45, unsigned,
-  and 35.26 uW on the run of 3b570b4), and the port register branches, which lifted the
-  ECO stage's start to +24.4 ps of setup without changing the outcome. In
-  both, the first round undid about 9,500 of 13,800 swaps
-  (`runs/route_run7.rst`). A third attempt would change how the recovery
-  undoes swaps, which also runs in the tree stage and so needs a full run.
-- Hold at FF is +2.98 ps, since the repair before routing works to
+- The TT leakage target of release 1.2 (not above 34.38 uW) is met with
+  28.00 uW, at the third attempt: the leakage recovery after routing now
+  runs a second pass, which takes up the moves that the first pass's undo
+  rejected (`runs/route_run8.rst`). The run of 9938c45 gave 35.72 uW, and
+  the second attempt, a 1.5 ps margin over three rounds, 35.26 uW on the
+  run of 3b570b4. The recovery's conflict search still misses long paths whose
+  cells each have ample slack, so its first round is undone by two thirds.
+- Hold at FF is +4.25 ps, since the repair before routing works to
   8 ps and the ECO to 1 ps. Flat timing at a top has read hold inside a
   block 4 to 6 ps worse than the block alone, so a top should time the
   block flat or keep that margin itself (`doc/integration.rst`).
@@ -155,26 +133,34 @@ command and the project's own checks.
 - The stream valid and ready outputs pass through the core reset's fan-out
   on their way out, which makes them among the worst paths. A copy of the
   reset synchronizer's last stage at each port would shorten them.
-- The tree builder balances the gated branches coarsely: register skew is
-  64.4 ps at SS once extracted. Stitching scan within clock groups and
+- The tree builder balances the gated branches coarsely: clock skew is
+  60.8 ps at sign-off. Stitching scan within clock groups and
   the 8 ps margin took the hold buffers from 6,339 to 1,507; the tree itself
   is unchanged.
 - Clock branches are tuned on placement parasitics and moved by routing.
   The ECO stage brings SRAM branches back by Vt swaps on their own buffers,
   and stream port register branches by faster Vt or one delay stage next to
   the branch buffer, whose delay is taken as 32 ps from a single
-  measurement on the build of 9938c45. On the run of 3b570b4 `l1_hi` and
-  `l2_lo` stay 55.7 and 58.3 ps early, inside the 20 to 60 ps window, with
+  measurement on the build of 9938c45. In the release run `l1_hi` and
+  `l2_lo` stay 55.4 and 58.2 ps early, inside the 20 to 60 ps window, with
   no slower Vt left, and a branch that is late with no faster Vt left would
   stay where it is.
 - The routing ECO (`runs/eco_routing.rst`) routes only the nets that it
-  changed, with every other net held as a special net and
-  `flow/check_wires.tcl` comparing each untouched net's wires. On the
-  run of 3b570b4 it routed the 4 nets of two port branch stages; it has
+  changed, with every other net held as a special net, so the router can
+  neither see every rule against a held net nor move one. A rule check
+  round each routed net, in a session of its own, and routing again with
+  the neighbours that a violation names make up for it;
+  `flow/check_wires.tcl` compares the wires of every other net. It has
   buffered and routed hold misses only on the routed block of 2970765
-  (3 buffers).
-- Detailed routing took 128 minutes on 8 threads and 23 GB on the run of
-  3b570b4, with other work beside it; it was killed once by the out-of-memory
+  (3 buffers); the later runs routed port branch stages only.
+- After its leakage recovery the ECO's repair session read +1.7 ps of setup
+  where the extraction of its result in a new session read -0.6 ps, on a
+  path from the port `res_tready`, in a trial on a copy of the build of
+  3b570b4; the SPEF totals were equal, and the cause in the session's
+  timing state was not traced. The ECO's check now warns of setup below
+  zero and its hold rounds repair it by Vt swaps (`runs/eco_routing.rst`).
+- Detailed routing took 135 minutes on 8 threads and 22.2 GB in the
+  release run of 1.2, with other work beside it; it was killed once by the out-of-memory
   killer with other sessions beside it.
 - The run is not bit-identical to an earlier one at the same thread count:
   the first difference is in the tree stage, where the timer returns one of
@@ -184,11 +170,9 @@ command and the project's own checks.
   (`runs/closure_fast_arcs.rst`). The ECO stage reads the flow SDC before
   the SPEF, so its first setup figure (+7.4 ps on the run of 3b570b4) differs
   from the one after the SDC is read again (+10.8 ps).
-- The Liberty views of release 1.1 carry no OCV. `make handoff` at the
-  current commit measures every arc on the block with its derates, and its
-  views passed within 0.35 ps on the run of 3b570b4, which is not signed
-  off. The views carry no clock uncertainty and were read back only by
-  OpenSTA.
+- The Liberty views of release 1.1 carry no OCV; those of release 1.2 do,
+  within 0.35 ps of the block. The views carry no clock uncertainty and
+  were read back only by OpenSTA.
 - In the installed OpenSTA a `set_load` on a port whose net has already been
   timed with SPEF parasitics keeps the old load or drops the wire. The
   hand-off reads the SPEF again after each `set_load`
@@ -196,8 +180,8 @@ command and the project's own checks.
   after timing must do the same.
 - `make signoff` and `make handoff` must not be started side by side on one
   build, because both refresh the stage hash files and one of them fails.
-  The run of 3b570b4 ran the hand-off on a copy of the build beside the
-  sign-off.
+  The release run of 1.2 ran the hand-off on a copy of the build beside
+  the sign-off.
 - The four-state check treats `res_tuser` as payload of the result stream,
   judged only with `res_tvalid`, and leaves `scan_out` to the scan shift
   check.
