@@ -197,6 +197,12 @@ Figures from sign-off unless another check is named.
    * - Vt mix, RVT / LVT / SLVT (``scripts/vt_mix``)
      - 83.0 / 15.4 / 1.6%
      - 85.7 / 13.3 / 1.0%
+   * - Register skew / mean insertion, SS (``scripts/clock_report``)
+     - 68.1 / 409.5 ps
+     - 63.0 / 411.4 ps
+   * - Port registers against the register mean, SS (``scripts/clock_report``)
+     - -20.7 to +15.3 ps
+     - -20.1 to +11.4 ps (target 30 ps: met)
    * - Clock slew
      - 45.9 ps
      - 51.6 ps
@@ -220,9 +226,21 @@ checks::
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS lulo_sce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The own checks that ``make signoff`` runs after the command were still
-running when this record was first written; their result is added below
-when they end. The lock check found 0 of 48 locked files missing or changed. The record
+The own checks all passed (``OWN CHECKS PASS``)::
+
+   CLOCK SS registers 4373 insertion_min_ps 382.1 insertion_mean_ps 411.4 insertion_max_ps 445.1 skew_ps 63.0
+   PASS SS macro_offset: macros 42.4 ps before the register mean on average, each within 20.0 to 60.0 ps early
+   CLOCK SS port_registers 326 offset_min_ps -20.1 offset_mean_ps -6.8 offset_max_ps 11.4 worst compute/result_port/out_entry[18]$_DFFE_PP_ on res_tdata[20]
+   NOTE SS port_register_offset: worst -20.1 ps from the register mean, the plan's target is 30 ps (met)
+   NOTE TT clock_slew: 51.6 ps at most at register clock pins, the specification's limit is 60 ps
+   PASS utilization: 53.33% (cells 7021.7 um2, macros 7525.1 um2, core 27279.5 um2), target 53.0 to 55.0%
+   NOTE balance: all eight chains from 728 to 765 flops, the shortest 4.8% below the longest
+   SCAN SHIFT PASS
+   FOUR STATE PASS
+   VT_MIX rvt_cells 51905 lvt_cells 8062 slvt_cells 600 rvt_pct 85.7 slvt_pct 1.0 tt_leakage_uw 28.0
+   M7 BANDS PASS
+
+The lock check found 0 of 48 locked files missing or changed. The record
 check held every figure within its tolerance of ``runs/signoff.csv``, which
 held the figures of the run of 9938c45.
 

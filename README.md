@@ -20,7 +20,8 @@ after fast-forwards that changed only inputs of the ECO stage, `make final`,
 sign-off command gave `SIGNOFF PASS` for `lulo_sce` (29 checks, the lock
 compared and the record within its tolerance), and the hand-off ended in
 `HANDOFF CHECKS PASS`, its Liberty views carrying the block's OCV within
-0.35 ps. Between bf302ad and the release commit only the run's records,
+0.35 ps. Every own check passed (`OWN CHECKS PASS`: scan shift,
+four-state, floorplan, Vt mix, M7 bands, clock report). Between bf302ad and the release commit only the run's records,
 the documents, the Vt report and the Vt report's generator
 (`flow/vt_record.tcl`, which the hand-off runs after every stage) changed.
 Against release 1.1 the block has 1,507 hold buffers instead of 6,339 and
@@ -53,11 +54,14 @@ estimate too.
 | TT leakage of the standard cells | as low as timing allows | 28.00 uW, from 298.45 uW before recovery (`runs/release_vt_report.txt`; release 1.1: 34.38 uW) |
 | Static IR drop | at most 3% per rail | 0.91% VDD, 0.99% VSS |
 | Power on the workload, TT | reported | 79.57 mW, 60.08 mW of it in the SRAMs (their Liberty figures with the 3 mW per macro assumption; release 1.1: 79.79 mW) |
-| Port registers to mean arrival | within 30 ps | port skew 19.0 ps at SS, 20.1 ps at FF (sign-off, limit 47.15 ps); the clock report's figures are in `runs/route_run8.rst` |
-| Clock skew | reported | 60.8 ps (sign-off) |
+| Utilization and aspect | 54%, 1.4:1 | 53.33% without tree and repair cells, 56.6% with them; 1.400:1 (`scripts/check_floorplan`) |
+| Macro clock offset | 20 to 60 ps before the registers | 42.4 ps on average at SS, each within (`scripts/clock_report`) |
+| Port registers to mean arrival | within 30 ps | -20.1 to +11.4 ps at SS (`scripts/clock_report`); port skew 19.0 ps at SS, 20.1 ps at FF (sign-off, limit 47.15 ps) |
+| Register skew and insertion | reported | 63.0 ps skew, 411.4 ps mean insertion at SS (`scripts/clock_report`); clock skew 60.8 ps (sign-off) |
 | Clock slew | at most 60 ps | 51.6 ps |
 | Routing, DRC, LVS | no violation | 0 router violations, 0 deck violations, LVS by tracing passes |
 | M7 bands | empty of block shapes | empty in the GDS database and closed to no band in the abstract LEF (`scripts/m7_bands` in the hand-off) |
+| Scan | 8 chains, shift through every chain | pass on the final netlist (`scripts/scan_shift_sim`); chains of 728 to 765 flops |
 | Bench, coverage, mutants | pass; 90% lines and branches | pass; 100% lines, 99.6% branches; 30 of 30 mutants and 20 of 20 control mutants caught |
 | Crossings, equivalence, gate-level simulation | pass | pass |
 | Hand-off Liberty models | within 2 ps of the block with its OCV | pass within 0.35 ps at SS and FF, late and early view per corner (`scripts/liberty_compare`) |
@@ -133,8 +137,8 @@ command and the project's own checks.
 - The stream valid and ready outputs pass through the core reset's fan-out
   on their way out, which makes them among the worst paths. A copy of the
   reset synchronizer's last stage at each port would shorten them.
-- The tree builder balances the gated branches coarsely: clock skew is
-  60.8 ps at sign-off. Stitching scan within clock groups and
+- The tree builder balances the gated branches coarsely: register skew is
+  63.0 ps at SS once extracted (clock skew 60.8 ps at sign-off). Stitching scan within clock groups and
   the 8 ps margin took the hold buffers from 6,339 to 1,507; the tree itself
   is unchanged.
 - Clock branches are tuned on placement parasitics and moved by routing.
