@@ -242,7 +242,12 @@ The own checks all passed (``OWN CHECKS PASS``)::
 
 The lock check found 0 of 48 locked files missing or changed. The record
 check held every figure within its tolerance of ``runs/signoff.csv``, which
-held the figures of the run of 9938c45.
+held the figures of the run of 9938c45. ``signoff run signoff/lulo_sce.toml
+--record`` then ran again on the same build, with a folder of its own, and
+wrote this run's figures into ``runs/signoff.csv``::
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lulo_sce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Hand-off
 --------
