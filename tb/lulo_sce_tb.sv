@@ -1009,6 +1009,38 @@ module lulo_sce_tb;
 
         // Weights survive the APB resets
         run_frame(1);
+
+        // A frame whose last result beat leaves while presetn alone holds the register file in
+        // reset still sets DONE. The beat is released 2, 6 and 10 pclk cycles into a reset of
+        // about 12, so that the done event arrives inside the reset or as it ends.
+        for (int shot = 0; shot < 3; shot++) begin
+            program_frame(1);
+            res_hold_last = 1'b1;
+            start_frame(1);
+            while (!(res_tvalid && result_tile == desc_count - 1 && result_beat == TILE_BEATS - 1)) begin
+                if (cycle - start_cycle > frame_cycle_limit()) break;
+                @(posedge clk);
+            end
+            #(PCLK_PERIOD * random_fraction());
+            presetn = 1'b0;
+            #(real'(2 + 4 * shot) * PCLK_PERIOD + PCLK_PERIOD * random_fraction());
+            res_hold_last = 1'b0;
+            while (result_tile != desc_count) @(posedge clk);
+            #(real'(10 - 4 * shot) * PCLK_PERIOD);
+            presetn = 1'b1;
+            for (int k = 0; k < 20; k++) begin
+                read_register(STATUS, status);
+                if ((status & BUSY) == 0) break;
+            end
+            wait_pclk(4);
+            read_register(STATUS, status);
+            check_frame_complete(1);
+            if (status !== DONE) begin
+                fail($sformatf("frame ended %0d pclk cycles into an APB reset: STATUS %02h, expected DONE", 2 + 4 * shot, status));
+            end
+            start_accepted = 1'b0;
+            clear_status();
+        end
     endtask
 
     // Minimum-length resets swept over the START handshake
