@@ -3,6 +3,9 @@
 // edge that completes the transfer. START and WEIGHT_WRITE become 4-phase
 // requests to the core, whose status returns through synchronizers that, like
 // their previous-value flops, are never reset, so an APB reset raises no event.
+// While the APB reset alone holds the status flags, the done and error
+// previous-value flops keep their value, so that a frame that ends in the
+// reset sets DONE, with its error flags, on the first edge out of reset.
 module sce_apb_regs (
     input  wire         pclk,
     input  wire         presetn,
@@ -103,12 +106,21 @@ module sce_apb_regs (
     reg       tile_error_before;
     reg [1:0] core_busy_before;
 
+    // While the register file alone is held in reset, the done and error
+    // previous values keep their last value, so that a core event that
+    // arrives then is raised on the first edge out of reset. While the core
+    // is seen in reset they follow their levels, so that the core reset's
+    // clearing of the done toggle and of the error levels is never an event.
+    wire hold_events = !presetn & !in_reset_seen;
+
     always @(posedge pclk) begin
         in_reset_before <= in_reset_seen;
-        done_before <= done_seen;
-        luma_error_before <= luma_error_seen;
-        tile_error_before <= tile_error_seen;
         core_busy_before <= {core_busy_before[0], core_busy_seen};
+        if (!hold_events) begin
+            done_before <= done_seen;
+            luma_error_before <= luma_error_seen;
+            tile_error_before <= tile_error_seen;
+        end
     end
 
     // Core events
