@@ -52,8 +52,8 @@ First review
    * - 5
      - Done and error events fire falsely on a reset of either side
      - medium
-     - The done event is a toggle, errors are levels, and their ``pclk`` synchronizers and edge registers are not reset. Events are ignored while the core is seen in reset
-     - ``apb_reset`` (APB reset alone mid-frame, the first reads return defaults with ``BUSY``, and ``DONE`` comes only when the frame ends) and ``core_reset`` (``ABORT`` alone, no ``DONE``)
+     - The done event is a toggle, errors are levels, and their ``pclk`` synchronizers and edge registers are not reset. Events are ignored while the core is seen in reset. While the register file alone is in reset, the edge registers of the done toggle and the error levels keep their value, so an event that arrives then is raised on the first edge out of reset
+     - ``apb_reset`` (APB reset alone mid-frame, the first reads return defaults with ``BUSY``, and ``DONE`` comes only when the frame ends; then three frames whose last result beat leaves 2, 6 and 10 ``pclk`` cycles into an APB reset alone of about 12, each of which must read ``DONE`` afterwards) and ``core_reset`` (``ABORT`` alone, no ``DONE``)
    * - 6
      - A tile window whose TLAST comes at beat 483 or 485 shifts every later window or hangs the frame, and the luma stream alike
      - medium

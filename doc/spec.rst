@@ -382,7 +382,13 @@ the frame's done event.
 None of the ``pclk`` synchronizers, nor the previous-value registers of the
 edge detectors, is reset by ``presetn``. After an APB reset alone they hold
 the true state of the core, so ``BUSY`` stays 1 during a running frame and a
-weight write gets ``pslverr``, and no false event is raised.
+weight write gets ``pslverr``, and no false event is raised. While the
+register file alone is in reset, the previous values of the done toggle and
+of the error levels keep their value, so a frame that ends in the reset sets
+``DONE``, with the error flags of its window errors, on the first ``pclk``
+edge out of reset. While the core is seen in reset they follow their levels,
+so the core reset's clearing of the toggle and of the levels is never taken
+for an event.
 
 Both resets must be held for at least 4 ``pclk`` cycles (40 ns) with both
 clocks running. ``presetn`` is seen by the APB logic after at most 3 ``pclk``
