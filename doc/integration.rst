@@ -460,24 +460,9 @@ each side sees its own reset and the other's. The chip must also reset the
 DMA's four stream channels with ``rst_n``, because a core reset can end a
 result tile without ``res_tlast``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Outcome
-   * - ``rst_n`` alone
-     - The frame is aborted and every stream ready and valid drops, so no
-       transfer completes on or after the edge where the reset acts. The
-       register file keeps its values, withdraws any pending request and
-       sets ``ABORT``. No ``DONE`` is raised for the aborted frame. The core
-       waits for a new ``START``
-   * - ``presetn`` alone
-     - The registers return to their defaults. A running frame finishes from
-       the core's copy, ``BUSY`` reads 1 until it ends, and ``DONE`` is set
-       then. No false event is raised
-   * - Both
-     - Everything returns to its reset state but the weight and mask
-       memories
+What each reset does, alone or with the other, and when two resets count as
+both, is given in the Resets table of the interface description
+(:doc:`interface`, Resets); this page does not repeat it.
 
 In scan test ``test_mode`` = 1 passes both reset pins straight into their
 domains.

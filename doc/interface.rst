@@ -113,7 +113,9 @@ edge of ``clk`` where valid and ready are both high.
 
 ``luma_tready`` is high only while a frame runs and the detector has tiles
 left to take, and ``tile_tready`` only while a window is expected for an issued
-descriptor. Both are low while the engine is idle.
+descriptor. ``tile_tready`` also stays high after a frame's end until the
+``tile_tlast`` of a long last window has been taken. Apart from that, both are
+low while the engine is idle.
 
 The tile order is raster order over the frame's tiles. Tile ``i`` of a frame
 with ``C`` tile columns lies at tile row ``i / C`` and tile column ``i % C``,
@@ -130,6 +132,8 @@ the first beat with ``luma_tlast`` high, whichever comes first. A window that
 ends early on ``luma_tlast`` counts only the pixels received. After beat 32
 without ``luma_tlast``, the following beats are taken and discarded up to and
 including the next beat with ``luma_tlast``. Both cases set ``LUMA_ERR``.
+On the last tile of a frame the discard belongs to the frame: ``luma_tready``
+stays high and ``BUSY`` reads 1 until that ``luma_tlast`` is taken.
 
 The detector sums the absolute differences of the 256 pixel pairs. The tile is
 changed when the sum is greater than ``THRESHOLD``.
@@ -204,7 +208,7 @@ completes with ``pslverr`` low. Fields not listed read 0.
    * - 0x060
      - ``WEIGHT_WRITE``
      - W
-     - [5:0] word index. Writing copies the staged 256 bits into that word of the weight memory. Reads the last index written
+     - [5:0] word index. Writing copies the staged 256 bits into that word of the weight memory. Reads the last index written. Reset 0. A write refused while ``BUSY`` is 1 or the core is seen in reset leaves it unchanged
    * - 0x100 + 4(8l + c)
      - ``BIAS[l][c]``
      - RW
@@ -224,7 +228,8 @@ Word ``18 * l + 9 * g + t`` holds the 32 weights of layer ``l``, output group
 signed INT8 weight from input channel ``i`` to output channel ``4g + o`` is
 byte ``8 * o + i`` of the word, bits ``[64o + 8i + 7 : 64o + 8i]``. Words 54
 to 63 may be written and are never read. Weight memory is not cleared by any
-reset.
+reset. Tap (``ky``, ``kx``) multiplies the source pixel at
+(``y + ky - 1``, ``x + kx - 1``) of output pixel (``y``, ``x``).
 
 Normal operation
 ----------------
@@ -245,7 +250,8 @@ that polls must therefore wait for ``DONE`` and not for ``BUSY`` to fall.
 the frame was short or long.
 
 Accesses complete in the access phase without wait states, except for
-``WEIGHT_WRITE`` and the configuration writes listed below.
+``WEIGHT_WRITE``, the configuration writes listed below, and an access in the
+first cycle after ``presetn`` rises (see Resets).
 
 Where requests meet
 -------------------
@@ -284,6 +290,8 @@ Where requests meet
      - Each error flag is a level held by the core until the next ``START``, so none is lost. One ``STATUS`` bit records them all
    * - ``STATUS`` write of 1 to ``DONE`` in the cycle that a done event arrives
      - The event wins and ``DONE`` stays 1
+   * - ``STATUS`` write of 1 to ``LUMA_ERR`` or ``TILE_ERR`` while its frame runs
+     - The flag is set again at ``DONE``
 
 Resets
 ------
@@ -303,10 +311,10 @@ passes both reset pins straight through.
    * - Reset
      - Outcome
    * - ``rst_n`` alone
-     - The frame is aborted, pipelines and FIFOs are emptied, every ``tready``, ``tvalid``, ``desc_valid`` and the result stream drop while the core is in reset, so no transfer completes on or after the edge where the core's reset acts. A result tile can end without ``res_tlast``, so the DMA's four channels are reset with ``rst_n``. The register file keeps its values. It sees the core in reset, withdraws any request, clears its busy flag and sets ``ABORT`` if ``BUSY`` read 1. No ``DONE`` or error flag is set for the aborted frame. Weights are kept. After the reset the core waits for a new ``START``
+     - The frame is aborted, pipelines and FIFOs are emptied, every ``tready``, ``tvalid``, ``desc_valid`` and the result stream drop while the core is in reset, so no transfer completes on or after the edge where the core's reset acts. A result tile can end without ``res_tlast``, so the DMA's four channels are reset with ``rst_n``. The register file keeps its values. It sees the core in reset, withdraws any request, clears its busy flag and sets ``ABORT`` if ``BUSY`` read 1. No ``DONE`` or error flag is set for the aborted frame. Weights are kept. After the reset the core waits for a new ``START``. A frame whose end meets the core reset gets ``DONE`` or ``ABORT``, never both and never neither
    * - ``presetn`` alone
-     - Registers return to their reset values and ``pready`` stays low while the register file is in reset. A running frame finishes from the core's copy. ``BUSY`` keeps reading 1 until it ends, because the core-busy synchronizer is not reset. ``DONE`` is set when the frame ends. No false event is raised
+     - Registers return to their reset values and ``pready`` stays low while the register file is in reset. A running frame finishes from the core's copy. ``BUSY`` keeps reading 1 until it ends, because the core-busy synchronizer is not reset. ``DONE`` is set when the frame ends, with ``LUMA_ERR`` or ``TILE_ERR`` for any window error of the frame. No false event is raised
    * - Both
-     - Everything returns to its reset state except the weight memory and the mask memory, whose contents are never read before being written
+     - Everything returns to its reset state except the weight memory and the mask memory, whose contents are never read before being written. The resets count as both when one falls while the other is low or within 3 ``pclk`` cycles after it rises. ``ABORT`` may then be set or not
    * - First access after a reset
-     - A stream beat offered in the first cycle after the core leaves reset waits until the core is ready, and is not lost. An APB access in the first cycle after ``presetn`` rises completes normally
+     - A stream beat offered in the first cycle after the core leaves reset waits until the core is ready, and is not lost. An APB access in the first cycle after ``presetn`` rises gets up to 2 wait states while the register file leaves reset, then completes normally

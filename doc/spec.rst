@@ -101,13 +101,15 @@ interval between the last result beats of consecutive tiles, leaving out the
 frame's first tile. The first tile cannot overlap its load and waits for the
 scheduler's lag of one tile row plus one tile, so it is specified on its own:
 its last result beat leaves at most ``32 * (columns + 2) + 484 + 18,000``
-cycles after the core takes ``START``, with the luma and tile streams at full
-rate.
+cycles, counted in ``clk`` cycles from the ``pclk`` edge on which the
+``START`` write completes, with the luma and tile streams at full rate.
 
 With 16 lanes (2 output by 8 input channels, 4 output groups) a tile would take
 35,280 cycles and miss the throughput target, so ``LANES`` is 32. At 16 lanes
 the weight word of group ``g`` is ``18 * layer + 9 * (g / 2) + tap`` and
-``g % 2`` selects its half.
+``g % 2`` selects its half. At 16 lanes a changed tile takes at most 35,640
+cycles (35,280 plus the same 360), and the first-tile bound uses 35,640 in
+place of 18,000.
 
 Arithmetic
 ----------
@@ -323,7 +325,9 @@ port, and every issued tile has retired.
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous. The SDC bounds every
+``clk`` (943 ps) and ``pclk`` (10 ns) are asynchronous. The clocks may have
+any phase, and the crossings need the ``clk`` period to be shorter than the
+``pclk`` period. The SDC bounds every
 crossing with ``set_max_delay -ignore_clock_latency`` of one ``clk`` period
 and ``set_false_path -hold``, never with clock groups.
 
@@ -374,7 +378,8 @@ toggle change, and ignores it.
 
 Window errors are held by the core as levels, from the first error of a frame
 until the next ``frame_start``, and the register file sets the ``STATUS`` bit
-on the rising edge of the synchronized level. Two errors in quick succession
+on the rising edge of the synchronized level, and at the done event while the
+level is high. Two errors in quick succession
 therefore cannot cancel as two flips of a toggle would. The levels cross in
 two stages and the done toggle in three, so an error is seen no later than
 the frame's done event.
