@@ -8,22 +8,17 @@ its south edge. ``clk`` runs at 1.06 GHz and ``pclk`` at 100 MHz. The ports,
 registers and their behaviour are in :doc:`interface`, and the floorplan,
 grid, clocking and timing plan in :doc:`spec`.
 
-Release 1.2 is commit bf302ad (``runs/route_run8.rst``). It has the die,
-pins, ports, supply grid, M7 bands and RTL of release 1.1, with fewer hold
-buffers, a second leakage recovery pass and scan chains stitched within
-clock groups. The timing models and their comparison with the block below
-come from the release run of 1.2 (``make handoff`` on a copy of its build).
-The other tables of figures still name the release run of 1.1, commit
-34f3509 (``runs/route_run5.rst``), in their titles and were not taken again
-from the run of 1.2; the geometry (pins, bands, straps) is the same, while
-power, IR drop, clock arrival, scan chain order and port timing differ.
-The figures of release 1.2 for those are in ``runs/route_run8.rst`` and in
-``runs/signoff.csv``. Release 1.1's run was made in a fresh clone:
-``make route`` at commit 54b8671, then, after a fast-forward to 34f3509
-that changed no input of the flow's stages, ``make final``; its timing,
-power and IR figures are those of ``signoff run signoff/lulo_sce.toml
---record`` on that build, and its clock, area, M7 and Vt figures come from
-``make own-checks``.
+Release 1.3 is the release run of commit f3dbe74 (``runs/route_run9.rst``),
+and every table of figures below comes from that run. The die, pins, ports,
+supply grid and M7 bands are the same as in the previous release. The RTL
+differs in the register file only: the previous values of the done toggle
+and of the error levels keep their value while ``presetn`` alone holds the
+register file in reset, so a frame that ends in an APB reset sets ``DONE``
+on the first ``pclk`` edge out of reset. The run started from a fresh clone
+and an empty build folder with 12 threads. ``make route`` ran at commit
+6870bd4, and after a fast-forward to f3dbe74, which changed documents only,
+``make final`` and ``make signoff`` ran, and ``make handoff`` ran with 4
+threads on a copy of the build.
 
 Hand-off views
 --------------
@@ -131,7 +126,7 @@ their table points. That command swaps the derates out while it times the
 block, and it keeps only the latest path of each output, so none of its
 figures is used. The run times every arc of the view on the block itself
 with the derates in place: each clocked output at each load of its own
-table (1.44 to 1,474.56 fF in the test run), for the latest and the
+table (1.44 to 737.28 fF in these views), for the latest and the
 earliest path and both edges, every setup and hold arc, and the clock
 insertion. ``flow/model_arcs.py`` writes those figures into the two views,
 and it stops on an arc of a kind that has no figure from the block, so that
@@ -140,10 +135,7 @@ the tables already include the port's own wire.
 
 Once OpenSTA has timed a port net with parasitics, a later ``set_load`` on
 the port leaves its delay at the old load or drops the wire altogether. The
-run reads the SPEF again after every change of load. Before that was done,
-the block's own figures at 10 fF left out the port wire (up to 34 ps on the
-descriptor outputs of the placed rehearsal), which had been counted against
-the earlier models.
+run reads the SPEF again after every change of load.
 
 How the views were found and checked is in ``runs/handoff_models.rst``.
 
@@ -165,11 +157,11 @@ is the cell of the view read with ``-max``, so the two lines also cover the
 ``_min`` view (library ``lulo_sce_min``). The wire from the block's pin to
 the top's load and the clock path up to the block's clock pins belong to the
 top and keep its derate. Without the two lines, a top derate of 0.95 and
-1.05 counts the OCV twice. In the test run of commit 584cbd1 on the release
-build, the latest clock-to-output at SS then grew by up to 50.4 ps
-(``prdata[22]``), and the earliest fell by up to 31.7 ps (``desc_valid``),
-which hides hold margin. A check derate
-below 1.0 also shrank the block's hold constraints by up to 13.8 ps.
+1.05 counts the OCV twice. In the test run of commit 584cbd1
+(``runs/handoff_models.rst``), the latest clock-to-output at SS then grew
+by up to 50.4 ps (``prdata[22]``), and the earliest fell by up to 31.7 ps
+(``desc_valid``), which hides hold margin. A check derate below 1.0 also
+shrank the block's hold constraints by up to 13.8 ps.
 
 Comparison with the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -182,82 +174,66 @@ derated figure within 2 ps. It covers every clocked port on ``clk`` and
 block's figures to their nominal ones, so that views written from
 constraints that have lost their derates fail.
 
-In the test run of commit 584cbd1, and again in the release run of 1.2,
-both pairs passed. Each corner has 1,592 figures on both sides (288
-clock-to-output figures of each kind, 506 setup, 502 hold and 4 clock
-insertion figures of each kind), and none differs from the block's own by
-more than 0.35 ps. The views of release 1.1 carried no OCV and fail by up to
-60.4 ps at SS against the block's derated figures
-(``runs/handoff_models.rst``).
+In the release run both pairs passed. Each corner has 1,592 figures on both
+sides (288 clock-to-output figures of each kind, 506 setup, 502 hold and 4
+clock insertion figures of each kind), and none differs from the block's own
+by more than 0.32 ps.
 
-.. list-table:: Timing models against the block with its OCV, test run of ``make handoff`` at commit 584cbd1 on a copy of the release build of commit 34f3509 (``runs/handoff_models.rst``) and release run of 1.2 (``runs/route_run8.rst``), 10 fF load, no clock uncertainty
+.. list-table:: Timing models against the block with its OCV, release run of commit f3dbe74 (``runs/route_run9.rst``, ``make handoff`` on a copy of its build), 10 fF load, no clock uncertainty
    :header-rows: 1
 
    * - Corner
      - Figure
-     - Worst view - block, test run
-     - OCV over nominal, up to, test run
-     - Worst view - block, release run of 1.2
+     - Worst view - block
+     - OCV over nominal, up to
    * - SS
      - Latest clock-to-output
-     - +0.35 ps (``luma_tready`` fall)
-     - 48.03 ps (``prdata[22]`` fall)
-     - +0.35 ps (``luma_tready`` fall)
+     - +0.32 ps (``pslverr`` fall)
+     - 37.64 ps (``luma_tready`` rise)
    * - SS
      - Earliest clock-to-output
-     - +0.23 ps (``pready`` fall)
-     - 33.40 ps (``desc_valid`` rise)
-     - +0.22 ps (``luma_tready`` rise)
+     - -0.20 ps (``desc_data[4]`` fall)
+     - 33.37 ps (``scan_out[1]`` rise)
    * - SS
      - Input setup
-     - 0.00 ps (``luma_tdata[88]`` fall)
-     - 60.38 ps (``paddr[5]`` rise)
-     - -0.00 ps (``pwdata[18]`` rise)
+     - +0.00 ps (``luma_tdata[33]`` fall)
+     - 64.43 ps (``paddr[3]`` rise)
    * - SS
      - Input hold
-     - 0.00 ps (``luma_tdata[13]`` fall)
-     - 27.76 ps (``scan_in[4]`` fall)
-     - +0.00 ps (``luma_tdata[62]`` fall)
+     - -0.00 ps (``pwdata[28]`` fall)
+     - 27.73 ps (``paddr[4]`` fall)
    * - SS
      - Clock insertion, latest
-     - 0.00 ps (``clk`` fall)
-     - 21.37 ps (``clk`` fall)
      - -0.00 ps (``pclk`` fall)
+     - 19.11 ps (``clk`` fall)
    * - SS
      - Clock insertion, earliest
-     - 0.00 ps (``clk`` rise)
-     - 14.72 ps (``clk`` fall)
      - +0.00 ps (``clk`` fall)
+     - 13.66 ps (``clk`` fall)
    * - FF
      - Latest clock-to-output
-     - +0.14 ps (``desc_data[20]`` fall)
-     - 25.36 ps (``prdata[22]`` rise)
-     - -0.14 ps (``pslverr`` fall)
+     - -0.14 ps (``desc_data[0]`` fall)
+     - 20.05 ps (``desc_valid`` fall)
    * - FF
      - Earliest clock-to-output
-     - -0.13 ps (``desc_data[26]`` fall)
-     - 18.30 ps (``desc_valid`` fall)
-     - +0.11 ps (``pslverr`` fall)
+     - -0.13 ps (``desc_data[2]`` fall)
+     - 18.18 ps (``scan_out[1]`` fall)
    * - FF
      - Input setup
-     - 0.00 ps (``luma_tdata[88]`` rise)
-     - 29.85 ps (``paddr[5]`` rise)
-     - +0.00 ps (``luma_tdata[126]`` rise)
+     - -0.00 ps (``luma_tdata[70]`` fall)
+     - 31.79 ps (``paddr[3]`` rise)
    * - FF
      - Input hold
-     - 0.00 ps (``luma_tdata[37]`` fall)
-     - 15.23 ps (``scan_in[4]`` fall)
-     - +0.00 ps (``luma_tdata[29]`` rise)
+     - +0.00 ps (``luma_tdata[90]`` fall)
+     - 15.61 ps (``scan_in[0]`` fall)
    * - FF
      - Clock insertion, latest
-     - 0.00 ps (``clk`` fall)
-     - 12.80 ps (``clk`` fall)
-     - +0.00 ps (``pclk`` rise)
+     - +0.00 ps (``pclk`` fall)
+     - 11.05 ps (``clk`` fall)
    * - FF
      - Clock insertion, earliest
-     - 0.00 ps (``clk`` rise)
-     - 7.44 ps (``clk`` fall)
-     - +0.00 ps (``pclk`` fall)
+     - +0.00 ps (``clk`` rise)
+     - 6.91 ps (``clk`` fall)
 
 Pins
 ----
@@ -269,7 +245,7 @@ table of every pin with its layer and position is :doc:`pins`, which
 can be read from the ``PIN`` records of the abstract LEF. The groups are
 summarized here.
 
-.. list-table:: Pin groups, release run of commit 34f3509 (``runs/route_run5.rst``)
+.. list-table:: Pin groups, release run of commit f3dbe74 (``runs/route_run9.rst``)
    :header-rows: 1
 
    * - Edge
@@ -334,7 +310,7 @@ band before any routing, ``flow/pdn.tcl`` centres the M7 and M9 strap pairs
 between the bands, and ``scripts/m7_bands`` checks the final database. The
 coordinates of each band are in :doc:`pins`.
 
-.. list-table:: M7 bands, release run of commit 34f3509 (``runs/route_run5.rst``)
+.. list-table:: M7 bands, release run of commit f3dbe74 (``runs/route_run9.rst``)
    :header-rows: 1
 
    * - Item
@@ -351,7 +327,7 @@ coordinates of each band are in :doc:`pins`.
    * - Block shapes inside a band
      - 0 signal, 0 clock, 0 supply, 0 fill, 0 pin (``scripts/m7_bands``)
    * - Block wires on M7 outside the bands
-     - 723.5 um of signal and 7.4 um of clock, 0.25% of the free track length
+     - 783.5 um of signal and 2.5 um of clock, 0.27% of the free track length
 
 The reserved share is a little above one third because the pattern starts
 with a band at the west edge and ends with a whole band at track 3,000.
@@ -368,7 +344,7 @@ The sign-off analysis feeds each net at its ten M9 straps as ideal sources,
 so the drop below is inside the block only. The chip's grid down to the
 straps adds to it, and the top may use the rest of the 3% per rail.
 
-.. list-table:: Static IR drop, release run of commit 34f3509 (``runs/route_run5.rst``, TT, 0.7 V, workload power)
+.. list-table:: Static IR drop, release run of commit f3dbe74 (``runs/route_run9.rst``, TT, 0.7 V, workload power)
    :header-rows: 1
 
    * - Rail
@@ -387,7 +363,7 @@ straps adds to it, and the top may use the rest of the 3% per rail.
      - 33%
      - 2.01% (14.0 mV)
 
-The analysis used the power of the sustained workload at TT, 79.8 mW in
+The analysis used the power of the sustained workload at TT, 79.7 mW in
 total. The SRAM macros have abstract views, so their power is an estimate.
 The specification sets 3 mW per macro for IR analysis. The limits file
 gives that figure as ``macro_mw``, which sign-off adds to what each macro's
@@ -395,21 +371,21 @@ Liberty view gives at the workload (about 3.0 mW). Each macro thus carries
 about 6.0 mW, 60.1 mW for the ten, which is on the safe side of the
 specification.
 
-.. list-table:: Power on the workload at TT, release run of commit 34f3509 (``runs/route_run5.rst``)
+.. list-table:: Power on the workload at TT, release run of commit f3dbe74 (``runs/route_run9.rst``)
    :header-rows: 1
 
    * - Group
      - Power (mW)
    * - Clock network
-     - 5.34
+     - 5.43
    * - Sequential cells
      - 3.76
    * - Combinational cells
-     - 10.61
+     - 10.45
    * - SRAM macros (estimate, including the 3 mW each)
-     - 60.08
+     - 60.07
    * - Total
-     - 79.79
+     - 79.71
 
 Clocks
 ------
@@ -424,7 +400,7 @@ registers, so the chip's tree should deliver ``clk`` to the pin early by
 that amount, balanced with the DMA's registers. The port registers sit on
 branches of their own close to the mean.
 
-.. list-table:: Clock arrival at the registers, release run of commit 34f3509 (``runs/route_run5.rst``, extracted)
+.. list-table:: Clock arrival at the registers, release run of commit f3dbe74 (``runs/route_run9.rst``, extracted)
    :header-rows: 1
 
    * - Item
@@ -432,21 +408,21 @@ branches of their own close to the mean.
      - TT
      - FF
    * - ``clk`` mean arrival (sign-off, reference of the port budgets)
-     - 397.5 ps
-     - 283.5 ps
-     - 218.3 ps
+     - 379.6 ps
+     - 270.7 ps
+     - 208.3 ps
    * - ``pclk`` mean arrival (sign-off)
-     - 297.6 ps
-     - 212.8 ps
-     - 165.1 ps
+     - 299.0 ps
+     - 214.0 ps
+     - 166.2 ps
    * - ``clk`` register skew (``scripts/clock_report``)
-     - 68.1 ps
-     - 63.3 ps
-     - 65.9 ps
+     - 60.0 ps
+     - 46.8 ps
+     - 45.0 ps
    * - ``clk`` port registers, worst offset from the mean (``scripts/clock_report``, limit 30 ps)
-     - -20.7 ps
-     - -22.2 ps
-     - -23.5 ps
+     - -20.9 ps
+     - -22.4 ps
+     - -23.4 ps
 
 Resets
 ------
@@ -478,7 +454,7 @@ functional use ``scan_en`` and ``test_mode`` are 0. Each scan flip-flop
 passes data on through its inverting output, so ``scan_out`` shows
 ``scan_in`` inverted on a chain of odd length.
 
-.. list-table:: Scan chains, release run of commit 34f3509 (``runs/route_run5.rst``, ``scan_chains.txt``)
+.. list-table:: Scan chains, release run of commit f3dbe74 (``runs/route_run9.rst``, ``scan_chains.txt``)
    :header-rows: 1
 
    * - Chain
@@ -530,7 +506,7 @@ passes data on through its inverting output, so ``scan_out`` shows
 The 5,901 scan flip-flops cover every register but the four reset
 synchronizer stages. ``scripts/scan_shift_sim`` shifted every chain of the
 final netlist with 0 errors. In the shift mode sign-off gives setup slack of
-at least +706.3 ps at every corner and hold slack of +10.49 ps at FF, on the
+at least +701.4 ps at every corner and hold slack of +4.08 ps at FF, on the
 same hold path as the functional mode. Only the functional and shift modes
 are timed, so a capture cycle with ``test_mode`` = 1 has no timing of its
 own.
@@ -570,7 +546,7 @@ the mean clock arrival at the block's registers.
      - bounded to 943 ps into the first synchronizer stage
      -
 
-.. list-table:: Port timing at sign-off, release run of commit 34f3509 (``runs/route_run5.rst``, functional mode)
+.. list-table:: Port timing at sign-off, release run of commit f3dbe74 (``runs/route_run9.rst``, functional mode)
    :header-rows: 1
 
    * - Check
@@ -578,40 +554,34 @@ the mean clock arrival at the block's registers.
      - TT
      - FF
    * - Worst output setup slack
-     - +56.5 ps
-     - +188.4 ps
-     - +260.7 ps
+     - +32.6 ps
+     - +189.4 ps
+     - +271.9 ps
    * - Worst output hold slack
-     - +115.3 ps
-     - +67.9 ps
-     - +39.3 ps
+     - +111.8 ps
+     - +67.8 ps
+     - +42.9 ps
    * - Worst setup slack over all paths, inputs included
-     - +3.6 ps
-     - +159.1 ps
-     - +236.6 ps
+     - +1.6 ps
+     - +160.1 ps
+     - +237.7 ps
 
 Open items
 ----------
 
-The timing models handed over from the release run of commit 34f3509 carry
-no OCV. ``make handoff`` must run again on the release build to write views
-with OCV and to fill in the release column of the comparison in Timing
-models. Nothing else is open.
+The sign-off of record, from ``make signoff`` on the release build, gave
+SIGNOFF PASS with 29 checks passed, the lock compared and every recorded
+figure within its tolerance. Frozen, antenna, rebuilt, levels and faults do
+not apply to this block. Every script of ``make own-checks`` passed, ``make
+handoff`` ended with HANDOFF CHECKS PASS, and ``signoff/pending`` is empty.
+The figures behind this are in ``runs/route_run9.rst``.
 
-The sign-off command of record on the release run of commit 34f3509
-(``signoff run signoff/lulo_sce.toml --record``) gave SIGNOFF PASS with 28
-checks passed. Frozen, antenna, rebuilt, levels, faults and record do not
-apply to this block. Every script of ``make own-checks`` passed, ``make
-handoff`` ended with HANDOFF CHECKS PASS (with the comparison of that time,
-which held views without OCV to the block's nominal figures), and
-``signoff/pending`` is empty. The figures behind this are in
-``runs/route_run5.rst``.
+What the hand-off leaves to the top:
 
-Note that the sign-off call inside that run's ``make signoff`` stopped at
-once and checked nothing, because it asked for ``--record`` and
-``--release`` together. The command refuses that pair, since a release run
-compares its figures with a record written in an earlier run. The sign-off
-of record above was run on its own on the same build, with ``--record``.
-A second run with ``--release`` on the same build, which applies the release
-bars and compares the figures with that record, also gave SIGNOFF PASS (29
-checks passed).
+- The views carry no clock uncertainty and were read back only by OpenSTA.
+  ``set_min_library`` and the derate lines of Derate at the top have not
+  been tried in another tool.
+- Hold at FF is +4.08 ps at sign-off, after the 8 ps hold uncertainty, from
+  ``change_detect/beat_data[115]`` to the scan input of ``beat_data[116]``.
+  The views hold only port arcs, so only a top that times the block flat
+  sees this path, with its own clocks and derates.

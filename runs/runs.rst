@@ -315,3 +315,12 @@ Area is standard cells without taps plus macros, in um2.
      - 0 after the eighth iteration; 0 at sign-off
      - 7,832.5 cells (sign-off)
      - :doc:`route_run8`
+   * - Release run 1.3: new run from RTL, route at 6870bd4 (register file's previous-value registers held in an APB reset), ECO and final stages, sign-off and hand-off at f3dbe74, 12 threads
+     - GDS, SIGNOFF PASS (29 checks, record within tolerance), hand-off
+     - +1.55 (sign-off, SS)
+     - 0
+     - +4.08 (FF, sign-off)
+     - 0 (global route)
+     - 0 after the seventh iteration; 0 at sign-off
+     - 7,802.5 cells (sign-off)
+     - :doc:`route_run9`
