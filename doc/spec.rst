@@ -393,7 +393,9 @@ of the error levels keep their value, so a frame that ends in the reset sets
 ``DONE``, with the error flags of its window errors, on the first ``pclk``
 edge out of reset. While the core is seen in reset they follow their levels,
 so the core reset's clearing of the toggle and of the levels is never taken
-for an event.
+for an event. The previous values of the core-in-reset and core-busy levels
+always follow their levels: a core reset that meets an APB reset counts as
+both resets, where ``ABORT`` may be set or not.
 
 Both resets must be held for at least 4 ``pclk`` cycles (40 ns) with both
 clocks running. ``presetn`` is seen by the APB logic after at most 3 ``pclk``

@@ -141,6 +141,11 @@ command and the project's own checks.
   top that times it flat, with the top's own parasitics and derates; such
   a top has to check hold inside the block itself. No flat timing of the
   block inside a top was run here.
+- The bench checks `DONE` for frames that end inside an APB reset alone
+  (`+test=apb_reset`), but no run checks the error flags of such a frame:
+  that `LUMA_ERR` or `TILE_ERR` comes with `DONE` after the reset rests on
+  the register file's logic (the done event records the error levels) and
+  was not simulated.
 - `STATUS` reads neither `BUSY` nor `DONE` for one `pclk` cycle at the end
   of every frame, because `BUSY` falls one cycle before `DONE` is set. The
   bench checks that cycle exactly (`+test=busy`), and `doc/interface.rst`
